@@ -530,7 +530,11 @@ module agg_lane
     .dropped   (operand_dropped)
   );
 
-  // digit add, with the carry into digit 0 for a negative operand
+  // Digit add, with the carry into digit 0 for a negative operand. Each digit
+  // forms the plain binary sum and the sum with 6 added side by side. The
+  // second one carries out exactly when the digits sum to 10 or more, so its
+  // carry is the decimal carry and picks the corrected sum without waiting for
+  // a compare.
   logic operand_carry;
   logic [4*DIGITS-1:0] sum_digits;
   logic [DIGITS-1:0] sum_carries;
@@ -538,15 +542,47 @@ module agg_lane
   assign operand_carry = s1_sign & !operand_dropped;
 
   for (genvar i = 0; i < DIGITS; i++) begin : g_add
-    logic [4:0] binary_sum;
+    logic [3:0] total_digit;
+    logic [3:0] biased_digit;
+    logic [3:0] operand_digit;
+    logic digit_carry_in;
+    logic [3:0] plain_generate;
+    logic [3:0] plain_propagate;
+    logic [3:0] biased_generate;
+    logic [3:0] biased_propagate;
+    logic [3:1] plain_carry;
+    logic [4:1] biased_carry;
+    logic [3:0] plain_sum;
+    logic [3:0] biased_sum;
+
+    assign total_digit = shifted_total[4*i +: 4];
+    assign operand_digit = shifted_operand[4*i +: 4];
+    assign biased_digit = total_digit + 4'd6;
 
     if (i == 0) begin : g_carry_in
-      assign binary_sum = 5'(shifted_total[4*i +: 4]) + 5'(shifted_operand[4*i +: 4]) + 5'(operand_carry);
+      assign digit_carry_in = operand_carry;
     end else begin : g_no_carry_in
-      assign binary_sum = 5'(shifted_total[4*i +: 4]) + 5'(shifted_operand[4*i +: 4]);
+      assign digit_carry_in = 1'b0;
     end
-    assign sum_carries[i] = binary_sum >= 5'd10;
-    assign sum_digits[4*i +: 4] = sum_carries[i] ? 4'(binary_sum - 5'd10) : binary_sum[3:0];
+
+    assign plain_generate = total_digit & operand_digit;
+    assign plain_propagate = total_digit ^ operand_digit;
+    assign biased_generate = biased_digit & operand_digit;
+    assign biased_propagate = biased_digit ^ operand_digit;
+
+    // two-level lookahead carries
+    assign plain_carry[1] = plain_generate[0] | (plain_propagate[0] & digit_carry_in);
+    assign plain_carry[2] = plain_generate[1] | (plain_propagate[1] & plain_generate[0]) | (&plain_propagate[1:0] & digit_carry_in);
+    assign plain_carry[3] = plain_generate[2] | (plain_propagate[2] & plain_generate[1]) | (&plain_propagate[2:1] & plain_generate[0]) | (&plain_propagate[2:0] & digit_carry_in);
+    assign biased_carry[1] = biased_generate[0] | (biased_propagate[0] & digit_carry_in);
+    assign biased_carry[2] = biased_generate[1] | (biased_propagate[1] & biased_generate[0]) | (&biased_propagate[1:0] & digit_carry_in);
+    assign biased_carry[3] = biased_generate[2] | (biased_propagate[2] & biased_generate[1]) | (&biased_propagate[2:1] & biased_generate[0]) | (&biased_propagate[2:0] & digit_carry_in);
+    assign biased_carry[4] = biased_generate[3] | (biased_propagate[3] & biased_generate[2]) | (&biased_propagate[3:2] & biased_generate[1]) | (&biased_propagate[3:1] & biased_generate[0]) | (&biased_propagate[3:0] & digit_carry_in);
+
+    assign plain_sum = plain_propagate ^ {plain_carry, digit_carry_in};
+    assign biased_sum = biased_propagate ^ {biased_carry[3:1], digit_carry_in};
+    assign sum_carries[i] = biased_carry[4];
+    assign sum_digits[4*i +: 4] = sum_carries[i] ? biased_sum : plain_sum;
   end
 
   // flags
