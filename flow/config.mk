@@ -47,10 +47,17 @@ export SCAN_EN_FREE = 1
 # Synthesis
 export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 export SYNTH_HDL_FRONTEND = slang
-# Keep every module, however small, so lanes keep their own registers and
-# placement can find each lane by instance name
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Synthesis is flat except for the lanes and the other large units. Kept
+# lanes stop synthesis from merging the lanes' equal pipeline registers into
+# one, and placement finds each lane by instance name. Their small arithmetic
+# modules are flattened into them, so that abc sees each pipeline stage whole
+# and maps its longest paths for delay.
+export SYNTH_HIERARCHICAL = 0
+KEPT_INSTANCES = g_lane[0].u_lane g_lane[1].u_lane g_lane[2].u_lane u_flush \
+	u_egress u_dispatch u_ingress0 u_ingress1 u_reset_sync
+KEPT_MODULES = agg_lane agg_lane agg_lane agg_flush agg_egress agg_dispatch \
+	agg_ingress agg_ingress agg_reset_sync
+export SYNTH_KEEP_MODULES = $(join $(addsuffix $$pukeko_agg.,$(KEPT_MODULES)),$(KEPT_INSTANCES))
 # The stock full-adder map and yosys' own abc pass give slow arithmetic here;
 # the flow's abc run with the speed script maps the adders instead
 export ADDER_MAP_FILE =

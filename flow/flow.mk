@@ -21,7 +21,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED_ODB := $(FLOW_RUN)/results/3_place.odb
 
-.PHONY: synth floorplan place cts route finish check-floorplan early
+.PHONY: synth floorplan place cts route finish check-floorplan early signoff check-final
 
 synth floorplan place cts route finish:
 	$(FLOW_MAKE) $@
@@ -31,3 +31,16 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/pukeko_agg.toml --early $(PLACED_ODB)
+
+# Full rebuild to GDS and sign-off, outside CI. The project's own checks run
+# even when signoff fails, and make fails if any of them did.
+FINAL_ODB := $(FLOW_RUN)/results/6_final.odb
+
+check-final: finish
+	PLACED_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+signoff: finish
+	status=0; \
+	signoff run signoff/pukeko_agg.toml -j $(NUM_CORES) -D run=$(FLOW_RUN) || status=1; \
+	$(MAKE) --no-print-directory check-final FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	exit $$status
