@@ -43,4 +43,5 @@ signoff: finish
 	status=0; \
 	signoff run signoff/pukeko_agg.toml -j $(NUM_CORES) -D run=$(FLOW_RUN) || status=1; \
 	$(MAKE) --no-print-directory check-final FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
