@@ -63,3 +63,30 @@ taps and macros over the L-shaped core (the core less the notch).
      - not run
      - not run
      - 191.7 x 159.84 um
+   * - :doc:`r06 <r06_macro_clock_pins>`
+     - c9c945a placement, f348831 hooks
+     - repair after the clock tree (stopped)
+     - -44.8 ps after 1,187 repair iterations
+     - -9.84 ns
+     - not run
+     - not run
+     - not run
+     - 191.7 x 159.84 um
+   * - :doc:`r07 <r07_speculative_add>`
+     - 1d5adc0
+     - detailed placement
+     - -78.7 ps
+     - -13.2 ns
+     - -17.3 ps (FF, ideal clocks)
+     - not run
+     - not run
+     - 191.7 x 159.84 um, 52.7%
+   * - :doc:`r08 <r08_flat_synthesis>`
+     - fb67a4a
+     - detailed placement
+     - +38.6 ps
+     - 0
+     - -19.0 ps (FF, ideal clocks)
+     - not run
+     - not run
+     - 191.7 x 159.84 um, 51.1%
