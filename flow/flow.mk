@@ -21,7 +21,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED_ODB := $(FLOW_RUN)/results/3_place.odb
 
-.PHONY: synth floorplan place cts route finish check-floorplan early signoff check-final
+.PHONY: synth floorplan place cts route finish check-floorplan early signoff check-final scan-sim
 
 synth floorplan place cts route finish:
 	$(FLOW_MAKE) $@
@@ -39,9 +39,18 @@ FINAL_ODB := $(FLOW_RUN)/results/6_final.odb
 check-final: finish
 	PLACED_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# Scan shift through every chain of the final netlist. SCAN_NETLIST may name
+# the placed database instead, before routing.
+SCAN_NETLIST ?= $(FLOW_RUN)/results/6_final.v
+
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(FLOW_RUN)/results/scan_chains.txt \
+	  --work $(BUILD)/scan/$(FLOW_VARIANT)
+
 signoff: finish
 	status=0; \
 	signoff run signoff/pukeko_agg.toml -j $(NUM_CORES) -D run=$(FLOW_RUN) || status=1; \
 	$(MAKE) --no-print-directory check-final FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
