@@ -296,6 +296,14 @@ macro there. The write happens one edge after WB, so a record three cycles
 behind takes the write-through value, and one four or more cycles behind
 reads the macro.
 
+The S2 add is the end of the loop's longest path (about 1.1 ns of the 1.25 ns
+at SS after placement, run r08). Each digit forms the plain binary sum of
+the two shifted digits and, beside it, the sum with 6 added to the total's
+digit. The second sum carries out of four bits exactly when the digits add
+to 10 or more, so its carry is the digit's decimal carry and picks the
+corrected sum. No digit waits for a compare. The carries are not propagated
+between digits, which is what keeps the total in carry-save form.
+
 Dispatch
 ~~~~~~~~
 
