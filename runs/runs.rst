@@ -90,3 +90,12 @@ taps and macros over the L-shaped core (the core less the notch).
      - not run
      - not run
      - 191.7 x 159.84 um, 51.1%
+   * - :doc:`r09 <r09_macro_branch_clock>`
+     - deb954b placement plus an uncommitted hook
+     - repair at global route (stopped)
+     - -39.0 ps after 260 repair iterations
+     - -9.68 ns
+     - +9.8 ps after the tree's repair
+     - 0 at global route
+     - not run
+     - 191.7 x 159.84 um
