@@ -371,6 +371,15 @@ this lane, reset, or the clear sweep. The lane's stage valid bits are
 therefore clocked by the free clock. The gate's test enable is ``scan_en``,
 so every flip-flop shifts in ``shift``.
 
+The clock tree has a short root to the three clock gates and the free
+registers' tree, and one tree below each gate. It is built of BUFx12 cells
+with clusters of at most 20 um, and is estimated on M5 wires. The tree
+builder would put the macros on a tree of their own, clocked ahead of the
+registers that feed and read them, so their 24 clock pins are taken off
+before the tree is built and joined afterwards to the nearest leaf net of
+their lane. Timing repair runs after that, with the port budgets read
+against the built tree.
+
 Floorplan
 ---------
 
