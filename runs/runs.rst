@@ -99,3 +99,12 @@ taps and macros over the L-shaped core (the core less the notch).
      - 0 at global route
      - not run
      - 191.7 x 159.84 um
+   * - :doc:`r10 <r10_layer_adjustments>`
+     - deb954b clock tree plus an uncommitted hook
+     - global route (failed, GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 12
+     - not run
+     - 191.7 x 159.84 um
