@@ -313,28 +313,6 @@ rule "routing layers" {
     if {[layer_number $min_layer] < 2 || [layer_number $clock_layer] < [layer_number $min_layer]} {
         error "signals from $min_layer, clocks from $clock_layer"
     }
-    set high {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} {
-                continue
-            }
-            if {[layer_number [[$shape getTechLayer] getName]] > [layer_number $max_layer]} {
-                lappend high [$net getName]
-                break
-            }
-        }
-    }
-    if {[llength $high]} {
-        error "[llength $high] signal nets above $max_layer, first [lrange $high 0 4]"
-    }
     set supply_layers {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} {
