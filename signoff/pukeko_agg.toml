@@ -56,6 +56,13 @@ name = "scan_clk"
 modes = ["shift"]
 uncertainty_ns = [0.008, 0.035]
 
+# bits 139 to 143 of a record are spare (doc/interface.rst, record layout)
+[[allow]]
+what = "unread_input"
+names = ["in0_data[139]", "in0_data[140]", "in0_data[141]", "in0_data[142]", "in0_data[143]",
+         "in1_data[139]", "in1_data[140]", "in1_data[141]", "in1_data[142]", "in1_data[143]"]
+reason = "spare record bits, ignored by the engine as the record layout gives"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
