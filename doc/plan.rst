@@ -235,16 +235,16 @@ that only its value is exact: 10 + 1E38 - 1E38 returns 1E1, not 10E0.
 
 Worked flush examples (ties to even unless stated):
 
-==============================================  =================================  ==========
-total (true value, flags)                       result                             flags
-==============================================  =================================  ==========
-5000 x 1, exponent 0                            5000E0                             none
-1E33 + 0.5000000001 (see above)                 1000000000000000000000000000000001 inexact
-+5, -5 (exact zero, mode toward negative)       -0E0                               none
--5 (exact), toward zero                         -5E0                               none
-10**38 at exponent 6111                         +Infinity                          overflow,
-                                                                                   inexact
-==============================================  =================================  ==========
+==============================================  ===================================  ==========
+total (true value, flags)                       result                               flags
+==============================================  ===================================  ==========
+5000 x 1, exponent 0                            5000E0                               none
+1E33 + 0.5000000001 (see above)                 1000000000000000000000000000000001   inexact
++5, -5 (exact zero, mode toward negative)       -0E0                                 none
+-5 (exact), toward zero                         -5E0                                 none
+10**38 at exponent 6111                         +Infinity                            overflow,
+                                                                                     inexact
+==============================================  ===================================  ==========
 
 Configure
 ~~~~~~~~~

@@ -108,3 +108,12 @@ taps and macros over the L-shaped core (the core less the notch).
      - 12
      - not run
      - 191.7 x 159.84 um
+   * - :doc:`r11 <r11_first_full_run>`
+     - deb954b, clean checkout
+     - GDS and sign-off (FAIL: setup, slews)
+     - -47.4 ps (sign-off, SS)
+     - -0.99 ns
+     - +3.2 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 52.6%
