@@ -9,17 +9,17 @@ tree and global routing. Four threads.
 Results
 -------
 
-=========================  ================  =====================
-stage                      setup WNS / TNS   other
-=========================  ================  =====================
-synthesis                  n/a               70,431 cells
-global placement           -131 ps / -31 ns  13.7% of tiles over
-                                             (placer's estimate)
-detailed placement         -143 ps / -37 ns  46% of the full core
-clock tree and repair      -0.65 ps          hold +9.9 ps, 2,081
-                                             hold buffers
-global route               -31.7 ps / -91 ps 0 overflow
-=========================  ================  =====================
+=========================  =================  =====================
+stage                      setup WNS / TNS    other
+=========================  =================  =====================
+synthesis                  n/a                70,431 cells
+global placement           -131 ps / -31 ns   13.7% of tiles over
+                                              (placer's estimate)
+detailed placement         -143 ps / -37 ns   46% of the full core
+clock tree and repair      -0.65 ps           hold +9.9 ps, 2,081
+                                              hold buffers
+global route               -31.7 ps / -91 ps  0 overflow
+=========================  =================  =====================
 
 Slack is at SS with 5% OCV and the macro derate. Placement slacks use ideal
 clocks.
