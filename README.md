@@ -11,60 +11,82 @@ result out on a 144-bit result stream. The block is implemented flat in
 ASAP7 at 800 MHz in an L-shaped outline, with OpenROAD-flow-scripts and our
 own floorplan, power grid, scan and repair hooks.
 
-![placed layout, run r08](runs/img/r08_place.png)
+![final layout, run r11](runs/img/r11_final.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model and
-constraints are complete at full size (three lanes, 12 macros), and the
-flow meets setup at placement. The clock tree, routing, GDS and the full
-sign-off run are in progress on commit deb954b, so every layout, timing and
-power check stands open in `signoff/pending`.
+The design is **not signed off**. The first full run (r11), `make signoff`
+from a clean checkout of commit deb954b, built the GDS and ran the whole
+sign-off: every layout, logic and function check passed, and setup at SS
+misses by 47.4 ps on 49 endpoints, with clock slew and data slew over their
+limits on a few hundred pins. These misses stand in `signoff/pending` with
+their figures, and a routed-database ECO is the next step
+(`runs/r11_first_full_run.rst`).
 
-Figures come from `signoff run signoff/pukeko_agg.toml --only
-lock,design,bench,mutants,coverage` on the RTL of commit 1d5adc0 (unchanged
-since) and from placement run r08 of commit fb67a4a, unless the row says
-otherwise.
+Figures come from signoff's report of run r11 (commit deb954b), unless the
+row names another run. The RTL has not changed since commit 1d5adc0.
 
 | target (specification) | measured | source |
 |---|---|---|
-| split lanes: 2 records per cycle | 2000 per 1,000 cycles | bench, 1d5adc0 |
-| hot group: 1 record per 2 cycles | 500 per 1,000 cycles | bench, 1d5adc0 |
-| uniform groups: at least 1.5 per cycle | 1653 per 1,000 cycles | bench, 1d5adc0 |
-| flush latency at most 16 cycles | 13 | bench, 1d5adc0 |
-| bench passes (12 runs) | pass | bench, 1d5adc0 |
-| coverage: 90% of lines and branches | every line and branch | coverage, 1d5adc0 |
-| mutants: 85% of 30, 70% of 20 in control | 26 of 30 on an idle machine (25 under load), 19 of 20 | mutants, c9c945a and 1d5adc0 |
-| size about 48,000 cells (ceiling 96,000) | 70,178 after synthesis | r08 |
-| utilization 52% of the L-shaped core | 51.1% after placement | r08 |
-| SLVT at most 32% of cells | 26.5% | r08 |
-| setup at SS, 800 MHz | +38.6 ps placed, ideal clocks (target at placement: -60 ps) | r08 |
-| hold at FF | -19.0 ps placed, ideal clocks, at macro write data | r08 |
-| early sign-off (lock, taps, sdc, constrained, exceptions) | PARTIAL, all five pass | r03 and the CI run of cb87556 |
-| floorplan and scan rules (`scripts/check_floorplan.tcl`) | all pass, 8 chains of 1,053 | r08 |
-| no unknown control output after reset (`make xcheck`) | pass, RTL and generic-gate netlist | e69d887 |
-| static IR drop 3% per rail | not run | |
-| routing, DRC, LVS, antennas | not run | |
+| split lanes: 2 records per cycle | 2000 per 1,000 cycles | bench, r11 |
+| hot group: 1 record per 2 cycles | 500 per 1,000 cycles | bench, r11 |
+| uniform groups: at least 1.5 per cycle | 1653 per 1,000 cycles | bench, r11 |
+| flush latency at most 16 cycles | 13 | bench, r11 |
+| bench passes (12 runs), on RTL and netlists | pass, gate-level from four starts | bench, gatesim, r11 |
+| coverage: 90% of lines and branches | 100% and 100% | coverage, r11 |
+| mutants: 85% of 30, 70% of 20 in control | 26 of 30 on an idle machine (CI of the previous landing), 25 of 30 under load (r11); 19 of 20 | mutants |
+| size about 48,000 cells (ceiling 96,000) | 70,166 after synthesis | r11 |
+| utilization 52% of the L-shaped core at RTL freeze | 51.1% placed, 52.6% final | r08, r11 |
+| SLVT at most 32% of cells | 25.5% | r11 |
+| setup at SS, 800 MHz, func | -47.4 ps, 49 of 17,707 endpoints | r11 (open) |
+| hold at FF, func and shift | +3.2 ps | r11 |
+| shift at 100 MHz | setup +4.66 ns, hold +3.2 ps | r11 |
+| clock slew at most 60 ps | 136 ps at 213 register clock pins | r11 (open) |
+| slew at most 320 ps | 433 ps at 107 pins of one net | r11 (open) |
+| static IR drop 3% per rail, macros at 2.5 mW | 1.56% (10.9 mV) | r11 |
+| power, workload run | 84.5 mW at TT (macros 64.9 mW) | r11 |
+| routing, antennas, DRC, LVS (metal trace) | clean; 0 judged DRC markers | r11 |
+| equivalence with synthesis and RTL | pass (scan_en = 0) | r11 |
+| scan: 8 chains within 10% | 8 chains of 1,053, shift simulation passes on the final netlist | r11 |
+| no unknown control output after reset | pass, RTL and generic-gate netlist | r11 (`make xcheck`) |
+| floorplan and scan rules on the final database | all pass | r11, with the rules of commit e10a6b2 |
 
 What is closed: the specification (`doc/plan.rst`, `doc/interface.rst`),
 the review table, the reference model with its directed cases, the RTL at
 full size, the testbench with its workload figures, coverage and mutants in
-CI, the constraints for both modes, the four-state reset simulation, and
-the flow through placement with the L-shaped floorplan, macro placement,
-power grid and stitched scan chains, meeting setup at SS after placement
-(run r08).
+CI, the constraints for both modes, the flow from synthesis to GDS with the
+L-shaped floorplan, macro placement, power grid, stitched scan chains and
+macro clock hooks, placed setup met at SS (run r08), the first full
+sign-off run from a clean checkout (r11), the scan shift and four-state
+reset simulations, and RTL freeze.
 
-What is open: the clock tree, routing, GDS and the full sign-off in both
-modes (`make signoff`), the scan shift simulation through the chains of the
-final netlist, power and IR drop, RTL freeze and the drop (quantize on
-flush). Hold is left to the repair after the clock tree. The design is flat
-with one sign-off level, so no flat-timing script is needed.
+What is open: setup at SS (-47.4 ps), clock slew and data slew, to be
+closed by a routed-database ECO and a leaf buffer of their own for the macro
+clock pins; the signoff record (`runs/signoff.csv`); and the drop (quantize
+on flush). The design is flat with one sign-off level, so no flat-timing
+script is needed.
 
 The mutants check passes at 26 of 30 only because the prover shows one
 mutant (an `!current.empty` term that an earlier branch makes redundant) to
-be equivalent within its time. Under heavy load that proof times out, as it
-did for the run of 1d5adc0 beside two placement runs, and the four other
-survivors change no output by our reasoning (`tb/README.rst`).
+be equivalent within 20 s of CPU. Under load that proof times out, as it did
+in r11 and in the bench run of 1d5adc0, and the four other survivors change
+no output by our reasoning (`tb/README.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit 1d5adc0 (`rtl/` and `design.json` unchanged
+since). From here the outline, the pin order, the macro placement and the
+power grid stay as they are, for this revision and for the drop:
+
+| item | value |
+|---|---|
+| die (bounding box) | 191.7 x 159.84 um, 30,641 um2 |
+| notch (north-east, kept out) | 76.68 x 71.82 um, from x = 115.02 and y = 88.02 um |
+| L-shaped core | 24,539 um2 |
+| utilization at freeze | 51.1% after placement (r08, same placement as r11), 52.6% in the final database (r11) |
+| pins | placed by `flow/floorplan.tcl`: `in0_*` notch west edge (M4), `in1_*` notch south edge (M5), `res_*` west edge (M4), clock, reset and scan south edge (M5) |
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -94,7 +116,9 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | ORFS stages into `build/pukeko_agg/base/` |
 | `make check-floorplan`, `make early` | the floorplan rules and the early sign-off on the placed database |
 | `make xcheck` | the four-state reset simulation in Icarus |
-| `make signoff` | rebuilds to GDS, then runs `signoff`, the floorplan rules on the final database and `make xcheck` (hours, outside CI) |
+| `make signoff` | rebuilds to GDS, then runs `signoff`, the floorplan rules on the final database, the scan shift simulation and `make xcheck` (hours, outside CI) |
+| `make scan-sim` | the scan shift simulation through every chain of the final netlist (`SCAN_NETLIST=` a placed database before routing) |
+| `make check-final` | the floorplan and scan rules on the final database |
 
 `build/` may be a link to a scratch disk. Each ORFS stage keeps its
 database, so a stage restarts from the previous one.
