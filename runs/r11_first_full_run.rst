@@ -63,6 +63,15 @@ scan shift simulation passed on ``6_final.v`` (8 chains of 1,053, all
 stages read back), and the four-state reset simulation passed on the RTL
 and the generic-gate netlist.
 
+A second sign-off run on the same database, with the spare bits allowed
+and the pending rows updated (commit 34a163c), wrote ``runs/signoff.csv``
+with ``--record``. It passed 24 checks, left slack, clocks and electrical
+open as listed, and failed mutants at 25 of 30 for the same reason::
+
+  SIGNOFF FAIL pukeko_agg (not signed off): 24 passed; failed: mutants, record; open: slack, clocks, electrical
+
+(record failed only on its pending row, which is removed.)
+
 Next: a routed-database ECO (repair_design for the slew, repair_timing for
 the 49 endpoints) and a leaf buffer of their own for each lane's macro clock
 pins, which also clears the clock slew.

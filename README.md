@@ -62,14 +62,19 @@ reset simulations, and RTL freeze.
 
 What is open: setup at SS (-47.4 ps), clock slew and data slew, to be
 closed by a routed-database ECO and a leaf buffer of their own for the macro
-clock pins; the signoff record (`runs/signoff.csv`); and the drop (quantize
-on flush). The design is flat with one sign-off level, so no flat-timing
+clock pins, and the drop (quantize on flush).
+
+A second sign-off run on r11's database with the committed configuration
+(spare record bits allowed, pending rows with figures) wrote
+`runs/signoff.csv` (`signoff run ... --record`): 24 checks passed, slack,
+clocks and electrical stand open as listed, and mutants failed at 25 of
+30, because signoff's other checks ran beside the prover. The design is flat with one sign-off level, so no flat-timing
 script is needed.
 
 The mutants check passes at 26 of 30 only because the prover shows one
 mutant (an `!current.empty` term that an earlier branch makes redundant) to
 be equivalent within 20 s of CPU. Under load that proof times out, as it did
-in r11 and in the bench run of 1d5adc0, and the four other survivors change
+in both sign-off runs on r11 and in the bench run of 1d5adc0, and the four other survivors change
 no output by our reasoning (`tb/README.rst`).
 
 ## RTL freeze
