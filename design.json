@@ -55,7 +55,7 @@
       "+test=alignment",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cases +cases=r1_small_totals,r1_small_totals_spread,r2_growth,r5_burst_values,review_carry_nines,review_small_operand,review_round_sticky,specials,rounding_modes,errors,mixed_random_1,mixed_random_2,mixed_random_3,room_counts,drop_operand,drop_total"
+      "+test=cases +cases=r1_small_totals,r1_small_totals_spread,r2_growth,r5_burst_values,review_carry_nines,review_small_operand,review_round_sticky,specials,rounding_modes,errors,mixed_random_1,mixed_random_2,mixed_random_3,room_counts,drop_operand,drop_total,far_operand"
     ],
     "timescale": "1ns/1ps"
   },

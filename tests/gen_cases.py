@@ -550,6 +550,25 @@ def drop_total():
                 case.flush(target)
     return case
 
+def far_operand():
+    """A one-digit total meets a full operand far below it. The total's room
+    (37 places) keeps the operand's top digits while the difference of
+    exponents is at most 70, and drops the operand whole above that; taking
+    the total away again leaves only what was kept. Differences run past 85,
+    where the lane's seven-bit shift code would wrap."""
+    case = Case("far_operand")
+    operand = "1234567890123456789012345678901234"
+    for lane in range(3):
+        target = group(lane, 60 + lane)
+        for difference in range(64, 90):
+            for sign, other in (("", "-"), ("-", "")):
+                for operand_sign in ("", "-"):
+                    case.clear(target)
+                    case.accumulate(target, f"{sign}1E50", f"{operand_sign}{operand}E{50 - difference}", f"{other}1E50")
+                    case.flush(target)
+    return case
+
+
 def all_cases():
     return [
         r1_small_totals(),
@@ -568,6 +587,7 @@ def all_cases():
         room_counts(),
         drop_operand(),
         drop_total(),
+        far_operand(),
     ]
 
 
