@@ -105,5 +105,8 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 # and sign-off's one corner at a time
 export HOLD_SLACK_MARGIN = 10
 
+# Global route: its repairs keep margins of slew, capacitance and setup
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -54,3 +54,33 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
+
+# ECO on a routed run, as a stage of its own: ECO_FROM's final database and
+# sign-off's extraction of it go in, variant ECO_FROM-eco comes out with its
+# own final report and GDS (flow/eco.tcl).
+ECO_FROM ?= $(FLOW_VARIANT)
+ECO_VARIANT := $(ECO_FROM)-eco
+ECO_SOURCE := $(FLOW_WORK)/$(ECO_FROM)
+ECO_RUN := $(FLOW_WORK)/$(ECO_VARIANT)
+ECO_SPEF := $(abspath $(BUILD))/signoff-eco-spef/$(ECO_FROM)
+ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	RESULTS_DIR=$(ECO_RUN)/results LOG_DIR=$(ECO_RUN)/logs \
+	REPORTS_DIR=$(ECO_RUN)/reports OBJECTS_DIR=$(ECO_RUN)/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: eco
+eco:
+	test -f $(ECO_SOURCE)/results/6_final.odb
+	rm -rf $(ECO_RUN)
+	mkdir -p $(ECO_RUN)/results $(ECO_RUN)/logs $(ECO_RUN)/reports $(ECO_RUN)/objects
+	cp -a $(ECO_SOURCE)/objects/. $(ECO_RUN)/objects/
+	cp -a $(ECO_SOURCE)/results/. $(ECO_RUN)/results/
+	signoff run signoff/pukeko_agg.toml --only parasitics -j $(NUM_CORES) \
+	  -D run=$(ECO_SOURCE) --out $(ECO_SPEF)
+	$(ECO_MAKE) vars
+	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
+	  ECO_SPEF_DIR=$(ECO_SPEF)/parasitics openroad -no_splash -exit -threads $(NUM_CORES) \
+	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco.log
+	$(ECO_MAKE) do-6_report do-gds

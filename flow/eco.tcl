@@ -1,0 +1,132 @@
+# ECO on the routed database: repairs timed on sign-off's extraction
+#
+# Runs in the ORFS environment of the ECO variant (objects/vars.sh), whose
+# results folder holds copies of the source run's 6_final.odb and .sdc, and
+# writes 6_1_fill.odb and .sdc there for ORFS's final report and GDS.
+# ECO_SPEF_DIR holds sign-off's SS.spef and FF.spef of the source run.
+#
+# Every cell that exists before the ECO is locked while the new and resized
+# ones are legalised, so only they move. Each net whose pins changed, or
+# whose cells were resized or moved, loses its wires and is routed again; all
+# other wiring stays as it was.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if {![file exists $spef_dir/$file]} {
+    error "eco: no $spef_dir/$file"
+  }
+  log_cmd read_spef -corner $corner $spef_dir/$file
+}
+
+proc eco_report {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_report "before"
+
+# what each net connects and where each cell stands, to find the nets to reroute
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} {
+    continue
+  }
+  dict set before [$net getName] [net_signature $net]
+}
+
+# fillers out, every present cell locked
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells locked"
+
+log_cmd global_route -start_incremental
+
+# The platform bars every *xp* cell, the HB delay cells too; hold repair
+# needs them (flow/post_cts.tcl).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+log_cmd repair_timing -hold -hold_margin 5 -verbose
+
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again
+set changed 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type eq "POWER" || $type eq "GROUND"} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+
+log_cmd global_route -end_incremental
+
+# the router's settings as ORFS's detailed routing stage gives them
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: wrote 6_1_fill.odb and 6_1_fill.sdc"

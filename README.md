@@ -34,7 +34,7 @@ row names another run. The RTL has not changed since commit 1d5adc0.
 | flush latency at most 16 cycles | 13 | bench, r11 |
 | bench passes (12 runs), on RTL and netlists | pass, gate-level from four starts | bench, gatesim, r11 |
 | coverage: 90% of lines and branches | 100% and 100% | coverage, r11 |
-| mutants: 85% of 30, 70% of 20 in control | 26 of 30 on an idle machine (CI of the previous landing), 25 of 30 under load (r11); 19 of 20 | mutants |
+| mutants: 85% of 30, 70% of 20 in control | 26 of 30 and 19 of 20, without the prover deciding the redundant mutant (commit 8e30cc4, case `far_operand`) | mutants |
 | size about 48,000 cells (ceiling 96,000) | 70,166 after synthesis | r11 |
 | utilization 52% of the L-shaped core at RTL freeze | 51.1% placed, 52.6% final | r08, r11 |
 | SLVT at most 32% of cells | 25.5% | r11 |
@@ -60,9 +60,16 @@ macro clock hooks, placed setup met at SS (run r08), the first full
 sign-off run from a clean checkout (r11), the scan shift and four-state
 reset simulations, and RTL freeze.
 
-What is open: setup at SS (-47.4 ps), clock slew and data slew, to be
-closed by a routed-database ECO and a leaf buffer of their own for the macro
-clock pins, and the drop (quantize on flush).
+What is open: setup at SS (-47.4 ps), clock slew and data slew, and the
+drop (quantize on flush). The flow after r11 gives each macro a clock buffer
+of its own beside its clock pins, gives scan and macro inputs that are near
+missing hold a net of their own before hold repair (r11's worst path ran
+through a 209 ps delay cell that hold repair had shared with a scan input),
+keeps 20% of slew and capacitance and 20 ps of setup in hand at the tree and
+global route, and has a scripted ECO stage on the routed database
+(`make eco`, `flow/eco.tcl`). These are judged by run r12, which starts
+from r11's placement; until its record is in `runs/`, no figure here comes
+from them.
 
 A second sign-off run on r11's database with the committed configuration
 (spare record bits allowed, pending rows with figures) wrote
@@ -71,16 +78,22 @@ clocks and electrical stand open as listed, and mutants failed at 25 of
 30, because signoff's other checks ran beside the prover. The design is flat with one sign-off level, so no flat-timing
 script is needed.
 
-The mutants check passes at 26 of 30 only because the prover shows one
-mutant (an `!current.empty` term that an earlier branch makes redundant) to
-be equivalent within 20 s of CPU. Under load that proof times out, as it did
-in both sign-off runs on r11 and in the bench run of 1d5adc0, and the four other survivors change
-no output by our reasoning (`tb/README.rst`).
+The mutants check had passed at 26 of 30 only when the prover showed one
+redundant mutant (an `!current.empty` term) equivalent within its 20 s of
+CPU, which it did not under load (r11, and the CI of the previous landing).
+One survivor that had been read as unreachable was not: the constant 85 of
+`very_far_above` turned to 69 changes the result of an operand 69 or 70
+places below a one-digit total. The case `far_operand` (commit 8e30cc4)
+catches it, and the check passes at 26 of 30 with the redundant mutant
+still a survivor. Four survivors remain that change no output by our
+reasoning (`tb/README.rst`), and the count has no margin: one of the
+replaced mutants (`!sweep_active` in `sweep_done`) counts only while the
+prover shows it equivalent in time.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1d5adc0 (`rtl/` and `design.json` unchanged
-since). From here the outline, the pin order, the macro placement and the
+The RTL is frozen at commit 1d5adc0 (`rtl/` unchanged since; `design.json`
+changed only in its list of bench cases). From here the outline, the pin order, the macro placement and the
 power grid stay as they are, for this revision and for the drop:
 
 | item | value |
