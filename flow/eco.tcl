@@ -55,14 +55,14 @@ foreach net [$block getNets] {
 
 # fillers out, every present cell locked
 remove_fillers
-set locked {}
+set masters [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
-puts "eco: [llength $locked] cells locked"
+puts "eco: [dict size $masters] cells locked"
 
 log_cmd global_route -start_incremental
 
@@ -74,8 +74,25 @@ log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin 5 -verbose
 
+# a resized cell may now overlap its neighbours: it moves with the new ones
+# (cells that repair removed are looked up by name and skipped)
+set resized 0
+set still_locked {}
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  } else {
+    lappend still_locked $inst
+  }
+}
+puts "eco: $resized cells resized"
 log_cmd detailed_placement
-foreach inst $locked {
+foreach inst $still_locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

@@ -32,12 +32,19 @@ check-floorplan: place
 early: place
 	signoff run signoff/pukeko_agg.toml --early $(PLACED_ODB)
 
-# Full rebuild to GDS and sign-off, outside CI. The project's own checks run
-# even when signoff fails, and make fails if any of them did.
-FINAL_ODB := $(FLOW_RUN)/results/6_final.odb
+# Full rebuild to GDS and sign-off, outside CI: the flow to its final
+# database, the ECO stage on it (variant FLOW_VARIANT-eco), then sign-off and
+# the project's own checks on the ECO's database. The project's own checks
+# run even when signoff fails, and make fails if any of them did.
+SIGNOFF_VARIANT ?= $(FLOW_VARIANT)-eco
+
+# floorplan and scan rules on a final database, which is not rebuilt here
+check-final-db:
+	PLACED_ODB=$(FLOW_WORK)/$(FLOW_VARIANT)/results/6_final.odb \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 check-final: finish
-	PLACED_ODB=$(FINAL_ODB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory check-final-db FLOW_VARIANT=$(FLOW_VARIANT)
 
 # Scan shift through every chain of the final netlist. SCAN_NETLIST may name
 # the placed database instead, before routing.
@@ -47,18 +54,18 @@ scan-sim:
 	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(FLOW_RUN)/results/scan_chains.txt \
 	  --work $(BUILD)/scan/$(FLOW_VARIANT)
 
-signoff: finish
+signoff: eco
 	status=0; \
-	signoff run signoff/pukeko_agg.toml -j $(NUM_CORES) -D run=$(FLOW_RUN) || status=1; \
-	$(MAKE) --no-print-directory check-final FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	signoff run signoff/pukeko_agg.toml -j $(NUM_CORES) -D run=$(FLOW_WORK)/$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory check-final-db FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
 
-# ECO on a routed run, as a stage of its own: ECO_FROM's final database and
-# sign-off's extraction of it go in, variant ECO_FROM-eco comes out with its
-# own final report and GDS (flow/eco.tcl).
-ECO_FROM ?= $(FLOW_VARIANT)
+# ECO on a routed run, as a stage of its own: FLOW_VARIANT's final database
+# and sign-off's extraction of it go in, variant FLOW_VARIANT-eco comes out
+# with its own final report and GDS (flow/eco.tcl).
+ECO_FROM := $(FLOW_VARIANT)
 ECO_VARIANT := $(ECO_FROM)-eco
 ECO_SOURCE := $(FLOW_WORK)/$(ECO_FROM)
 ECO_RUN := $(FLOW_WORK)/$(ECO_VARIANT)
@@ -70,9 +77,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	REPORTS_DIR=$(ECO_RUN)/reports OBJECTS_DIR=$(ECO_RUN)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco
-eco:
-	test -f $(ECO_SOURCE)/results/6_final.odb
+.PHONY: eco check-final-db
+eco: finish
 	rm -rf $(ECO_RUN)
 	mkdir -p $(ECO_RUN)/results $(ECO_RUN)/logs $(ECO_RUN)/reports $(ECO_RUN)/objects
 	cp -a $(ECO_SOURCE)/objects/. $(ECO_RUN)/objects/
