@@ -117,3 +117,12 @@ taps and macros over the L-shaped core (the core less the notch).
      - 0 at global route
      - 0 judged, 0 router markers
      - 191.7 x 159.84 um, 52.6%
+   * - :doc:`r12 <r12_clock_and_hold_hooks>`
+     - eae7217 on r11's placement
+     - GDS and sign-off (FAIL: one clock pin's slew; stale pending rows)
+     - +8.6 ps (sign-off, SS)
+     - 0
+     - +2.3 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 53.0%

@@ -1,4 +1,5 @@
-# Layout picture of a database (openroad; ODB and PNG from the environment)
+# Layout picture of a database (openroad; ODB and PNG from the environment;
+# without a display, QT_QPA_PLATFORM=offscreen)
 
 # The picture is drawn in a hidden GUI session, as the flow draws its own
 if {![gui::enabled]} {
@@ -10,4 +11,9 @@ if {![gui::enabled]} {
 gui::fit
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.15 $::env(PNG)
+# RESOLUTION: microns per pixel (default 0.2, about 960 pixels across)
+set resolution 0.2
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(PNG)
