@@ -66,6 +66,69 @@ puts "eco: [dict size $masters] cells locked"
 
 log_cmd global_route -start_incremental
 
+# A register far from the driver of its leaf net gets a clock buffer of its
+# own beside it, fed from the branch that feeds that leaf, so it stays at the
+# leaf's depth of the tree. In run r12 one flop of u_flush stood 37 um from
+# its leaf buffer and its clock slew was 106 ps at TT, against 60.
+set far_limit 30000
+set far_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    # registers only: the lanes' clock gates stand where the tree put them
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![string match DFF* $master_name] && ![string match SDF* $master_name]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
+      lappend far_sinks [list $iterm $driver]
+    }
+  }
+}
+set index 0
+foreach entry $far_sinks {
+  lassign $entry iterm driver
+  set branch ""
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set branch [$input getNet]
+    }
+  }
+  if {$branch eq ""} {
+    error "eco: leaf buffer [[$driver getInst] getName] has no input net"
+  }
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set buffer [odb::dbInst_create $block $master "clkbuf_eco_$index"]
+  lassign [$iterm getAvgXY] ok x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set own [odb::dbNet_create $block "clknet_eco_$index"]
+  $own setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $own
+  $iterm connect $own
+  puts "eco: [[$iterm getInst] getName] clocked by clkbuf_eco_$index from [$branch getName]"
+  incr index
+}
+puts "eco: $index registers far from their leaf buffer"
+
 # The platform bars every *xp* cell, the HB delay cells too; hold repair
 # needs them (flow/post_cts.tcl).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
