@@ -126,3 +126,12 @@ taps and macros over the L-shaped core (the core less the notch).
      - 0 at global route
      - 0 judged, 0 router markers
      - 191.7 x 159.84 um, 53.0%
+   * - :doc:`r13 <r13_routed_eco>`
+     - 9ed9845, ECO stage on r12 (variant r12-eco)
+     - GDS and sign-off (SIGNOFF PASS)
+     - +10.1 ps (sign-off, SS)
+     - 0
+     - +2.3 ps (FF)
+     - incremental
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 53.0%
