@@ -376,9 +376,16 @@ registers' tree, and one tree below each gate. It is built of BUFx12 cells
 with clusters of at most 20 um, and is estimated on M5 wires. The tree
 builder would put the macros on a tree of their own, clocked ahead of the
 registers that feed and read them, so their 24 clock pins are taken off
-before the tree is built and joined afterwards to the nearest leaf net of
-their lane. Timing repair runs after that, with the port budgets read
-against the built tree.
+before the tree is built. Afterwards each macro gets a BUFx12 of its own
+beside its clock pins, fed from the branch net that feeds its lane's leaf
+buffer nearest to the pins, so a macro sits at the depth of the registers
+around it and no leaf net carries a wire out to a macro. Scan inputs and
+macro inputs that are near missing hold, on nets with other loads, get a
+net of their own behind one cell, so that hold repair delays only them and
+not the setup paths that share their driver. Timing repair runs after that,
+with the port budgets read against the built tree. After routing, an ECO
+stage gives any register far from its leaf buffer a clock buffer of its own
+in the same way, and repairs slew, setup and hold on sign-off's extraction.
 
 Floorplan
 ---------
