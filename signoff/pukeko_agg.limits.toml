@@ -66,3 +66,8 @@ min = 1500
 [[goal]]
 figure = "bench_flush_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: the 191.7 x 159.84 um die that puts cells and macros at 52% of the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 30650
