@@ -14,13 +14,23 @@ BENCH := $(shell python3 -c "import json;print(' '.join(json.load(open('design.j
 all: test
 
 # CI entry point
-test: test-model test-bench place early check-floorplan
+# The model tests and then the function checks run beside synthesis, which
+# takes one core, so the mutant prover keeps the other cores to itself.
+# Floorplan and placement start when both are done, and the two checks of
+# the placed database run side by side. ORFS's metrics reports are skipped,
+# because CI reads none of them and they take minutes at each step.
+CI_FLOW := SKIP_REPORT_METRICS=1
+
+test:
+	$(MAKE) --no-print-directory -j2 -Otarget synth test-model test-bench $(CI_FLOW) NUM_CORES=1 THREADS=$$(($(THREADS) - 1))
+	$(MAKE) --no-print-directory place $(CI_FLOW)
+	$(MAKE) --no-print-directory -j2 -Otarget early check-floorplan $(CI_FLOW) NUM_CORES=$$(($(NUM_CORES) - 1))
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)
 
 # local bench build without signoff, for quick runs
 sim: $(BUILD)/sim/Vpukeko_agg_tb
@@ -34,9 +44,12 @@ cases:
 	python3 tests/gen_cases.py
 
 # four-state reset simulation in Icarus, on the RTL and on a generic-gate netlist
+# XCHECK_ARGS may swap design files for a revision's copies (--replace)
+XCHECK_BUILD ?= $(BUILD)/xcheck
+XCHECK_ARGS ?=
 xcheck:
-	scripts/reset_xcheck.sh --build $(BUILD)/xcheck
-	scripts/reset_xcheck.sh --build $(BUILD)/xcheck-netlist --netlist
+	scripts/reset_xcheck.sh --build $(XCHECK_BUILD) $(XCHECK_ARGS)
+	scripts/reset_xcheck.sh --build $(XCHECK_BUILD)-netlist --netlist $(XCHECK_ARGS)
 
 -include flow/flow.mk
 

@@ -10,9 +10,11 @@ NUM_CORES ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Each stage writes its databases to build/pukeko_agg/VARIANT/results, and
-# ORFS restarts a stage from the previous one's database
+# ORFS restarts a stage from the previous one's database. ORFS runs serially
+# (-j1) even under make -j, because its rules with two targets, such as the
+# synthesized netlist and SDC, would each run their recipe.
 FLOW_RUN := $(FLOW_WORK)/$(FLOW_VARIANT)
-FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+FLOW_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	RESULTS_DIR=$(FLOW_RUN)/results LOG_DIR=$(FLOW_RUN)/logs \
@@ -21,22 +23,91 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 PLACED_ODB := $(FLOW_RUN)/results/3_place.odb
 
-.PHONY: synth floorplan place cts route finish check-floorplan early signoff check-final scan-sim
+.PHONY: synth floorplan place cts route finish flow-status check-floorplan early signoff check-final scan-sim
 
-synth floorplan place cts route finish:
-	$(FLOW_MAKE) $@
+# Restart by content
+# Each stage keeps a stamp in build/pukeko_agg/VARIANT/stamps with the hash of
+# every file it reads, flow/config.mk, its settings and the previous stage's
+# stamp. A stage whose stamp differs is cleared with every later stage and
+# run again. A stage whose stamp matches keeps its results, dated after the
+# previous stage's, so that ORFS finds nothing to do in a checkout laid anew.
+FLOW_STAGES := synth floorplan place cts route finish
+STAMP_STAGES := $(FLOW_STAGES) parasitics eco
+STAMP_DIR = $(FLOW_RUN)/stamps
+FLOW_RESULTS = $(FLOW_RUN)/results
+
+# files read by each stage besides flow/config.mk
+synth_READS = $(wildcard rtl/*.sv constraints/*.sdc)
+floorplan_READS = flow/floorplan.tcl flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl
+place_READS = flow/scan_stitch.tcl flow/supply_connect.tcl
+cts_READS = flow/pre_cts.tcl flow/post_cts.tcl
+route_READS = flow/pre_global_route.tcl
+finish_READS = flow/final_report.tcl
+parasitics_READS = signoff/pukeko_agg.toml signoff/pukeko_agg.limits.toml
+eco_READS = flow/eco.tcl
+
+# results of each stage, in the order they are written
+synth_WRITES = $(FLOW_RESULTS)/clock_period.txt $(FLOW_RESULTS)/1_*
+floorplan_WRITES = $(FLOW_RESULTS)/2_*
+place_WRITES = $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/scan_chains.txt
+cts_WRITES = $(FLOW_RESULTS)/4_*
+route_WRITES = $(FLOW_RESULTS)/5_*
+finish_WRITES = $(FLOW_RESULTS)/6_*
+parasitics_WRITES = $(ECO_SPEF)
+eco_WRITES = $(ECO_RUN)
+
+# Settings of every stage: the cells kept out, and every variable given on
+# the command line (VERILOG_FILES of the quant variant, for example) but
+# these, which change where a run goes, how fast or what it reports, and not
+# what it builds. A file named in a setting counts by its content.
+STAMP_IGNORED := FLOW_VARIANT FLOW_WORK BUILD NUM_CORES THREADS TEST PLACED_ODB SCAN_NETLIST \
+	SIGNOFF_VARIANT SIGNOFF_ARGS SKIP_REPORT_METRICS
+COMMAND_LINE = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+STAMP_SETTINGS = $(filter-out $(STAMP_IGNORED),$(COMMAND_LINE))
+
+stage_stamp = python3 scripts/stage_stamp.py $(1) $(2) --stamps $(STAMP_DIR) \
+	--setting 'DONT_USE_CELLS=$(FLOW_DONT_USE)' $(foreach name,$(STAMP_SETTINGS),--setting '$(name)=$($(name))') \
+	$(foreach stage,$(STAMP_STAGES),--reads $(stage) flow/config.mk $($(stage)_READS)) \
+	$(foreach stage,$(STAMP_STAGES),--writes $(stage) $(foreach pattern,$($(stage)_WRITES),'$(pattern)'))
+
+floorplan: synth
+place: floorplan
+cts: place
+route: cts
+finish: route
+
+# Two detailed routes of this design do not fit in 48 GB together, so the
+# route stage and the ECO take this lock and one revision waits for the other
+ROUTE_LOCK = flock $(FLOW_WORK)/.detailed-route.lock
+route_LOCK = $(ROUTE_LOCK)
+
+$(FLOW_STAGES):
+	@$(call stage_stamp,check,$@)
+	@mkdir -p $(FLOW_WORK)
+	@if [ ! -f $(STAMP_DIR)/$@ ]; then \
+	  echo "$(FLOW_MAKE) $@"; \
+	  $($@_LOCK) $(FLOW_MAKE) $@ && $(call stage_stamp,record,$@); \
+	fi
+
+# which stages of FLOW_VARIANT are current, without running any
+flow-status:
+	@$(call stage_stamp,status)
 
 check-floorplan: place
 	PLACED_ODB=$(PLACED_ODB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 early: place
-	signoff run signoff/pukeko_agg.toml --early $(PLACED_ODB)
+	signoff run signoff/pukeko_agg.toml --early $(PLACED_ODB) -j $(NUM_CORES)
 
 # Full rebuild to GDS and sign-off, outside CI: the flow to its final
 # database, the ECO stage on it (variant FLOW_VARIANT-eco), then sign-off and
 # the project's own checks on the ECO's database. The project's own checks
 # run even when signoff fails, and make fails if any of them did.
 SIGNOFF_VARIANT ?= $(FLOW_VARIANT)-eco
+# extra arguments for the sign-off run, for example --record
+SIGNOFF_ARGS ?=
+# wall time and peak memory of the steps outside ORFS (ORFS logs its own)
+STEP_TIME := /usr/bin/time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
 
 # floorplan and scan rules on a final database, which is not rebuilt here
 check-final-db:
@@ -54,12 +125,46 @@ scan-sim:
 	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(FLOW_RUN)/results/scan_chains.txt \
 	  --work $(BUILD)/scan/$(FLOW_VARIANT)
 
-signoff: eco
+# Both revisions from one command. Their flows run side by side, each at
+# NUM_CORES threads, with detailed routing one at a time (ROUTE_LOCK). The
+# drop's [frozen] check reads the base's ECO database, so sign-off starts
+# when both ECOs are done. Each verdict is printed at the end.
+SIGNOFF_REVISIONS := base quant
+
+signoff:
+	$(MAKE) --no-print-directory -j2 eco-base eco-quant
 	status=0; \
-	signoff run signoff/pukeko_agg.toml -j $(NUM_CORES) -D run=$(FLOW_WORK)/$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-quant || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "$$revision: $$(tail -n 1 $(BUILD)/signoff-$$revision.out)"; \
+	done; \
+	exit $$status
+
+.PHONY: eco-base eco-quant signoff-base signoff-quant signoff-revision
+eco-base:
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=base
+
+signoff-base:
+	$(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=base SIGNOFF_LOG=$(BUILD)/signoff-base.out
+
+# Sign-off of FLOW_VARIANT's ECO database with SIGNOFF_CONFIG_FILE, then the
+# project's own checks, which run even when sign-off fails. The abstract LEF
+# is written first for [[rebuilt]].
+SIGNOFF_CONFIG_FILE ?= signoff/pukeko_agg.toml
+SIGNOFF_DEFINES ?=
+SIGNOFF_LOG ?= $(BUILD)/signoff-$(FLOW_VARIANT).out
+
+signoff-revision:
+	FINAL_ODB=$(FLOW_WORK)/$(SIGNOFF_VARIANT)/results/6_final.odb \
+	  ABSTRACT_LEF=$(FLOW_WORK)/$(SIGNOFF_VARIANT)/results/pukeko_agg.lef \
+	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/write_abstract_lef.tcl
+	status=0; \
+	set -o pipefail; \
+	$(STEP_TIME) signoff run $(SIGNOFF_CONFIG_FILE) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	  -D run=$(FLOW_WORK)/$(SIGNOFF_VARIANT) $(SIGNOFF_DEFINES) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) --no-print-directory check-final-db FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory scan-sim FLOW_VARIANT=$(SIGNOFF_VARIANT) || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(XCHECK_BUILD) XCHECK_ARGS='$(XCHECK_ARGS)' || status=1; \
 	exit $$status
 
 # ECO on a routed run, as a stage of its own: FLOW_VARIANT's final database
@@ -70,23 +175,40 @@ ECO_VARIANT := $(ECO_FROM)-eco
 ECO_SOURCE := $(FLOW_WORK)/$(ECO_FROM)
 ECO_RUN := $(FLOW_WORK)/$(ECO_VARIANT)
 ECO_SPEF := $(abspath $(BUILD))/signoff-eco-spef/$(ECO_FROM)
-ECO_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	RESULTS_DIR=$(ECO_RUN)/results LOG_DIR=$(ECO_RUN)/logs \
 	REPORTS_DIR=$(ECO_RUN)/reports OBJECTS_DIR=$(ECO_RUN)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: eco check-final-db
-eco: finish
+# The extraction and the ECO are stages with stamps of their own, after
+# finish, and run only when their stamps differ.
+.PHONY: eco eco-parasitics do-eco-parasitics do-eco check-final-db
+eco-parasitics: finish
+	@$(call stage_stamp,check,parasitics)
+	@test -f $(STAMP_DIR)/parasitics || $(MAKE) --no-print-directory do-eco-parasitics
+
+do-eco-parasitics:
+	$(STEP_TIME) signoff run signoff/pukeko_agg.toml --only parasitics -j $(NUM_CORES) \
+	  -D run=$(ECO_SOURCE) --out $(ECO_SPEF)
+	@$(call stage_stamp,record,parasitics)
+
+eco: eco-parasitics
+	@$(call stage_stamp,check,eco)
+	@test -f $(STAMP_DIR)/eco || $(MAKE) --no-print-directory do-eco
+
+do-eco:
 	rm -rf $(ECO_RUN)
 	mkdir -p $(ECO_RUN)/results $(ECO_RUN)/logs $(ECO_RUN)/reports $(ECO_RUN)/objects
 	cp -a $(ECO_SOURCE)/objects/. $(ECO_RUN)/objects/
 	cp -a $(ECO_SOURCE)/results/. $(ECO_RUN)/results/
-	signoff run signoff/pukeko_agg.toml --only parasitics -j $(NUM_CORES) \
-	  -D run=$(ECO_SOURCE) --out $(ECO_SPEF)
 	$(ECO_MAKE) vars
 	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
-	  ECO_SPEF_DIR=$(ECO_SPEF)/parasitics openroad -no_splash -exit -threads $(NUM_CORES) \
+	  ECO_SPEF_DIR=$(ECO_SPEF)/parasitics $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(NUM_CORES) \
 	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco.log
 	$(ECO_MAKE) do-6_report do-gds
+	@$(call stage_stamp,record,eco)
+
+-include flow/quant.mk
+-include flow/handoff.mk
