@@ -66,69 +66,6 @@ puts "eco: [dict size $masters] cells locked"
 
 log_cmd global_route -start_incremental
 
-# A register far from the driver of its leaf net gets a clock buffer of its
-# own beside it, fed from the branch that feeds that leaf, so it stays at the
-# leaf's depth of the tree. In run r12 one flop of u_flush stood 37 um from
-# its leaf buffer and its clock slew was 106 ps at TT, against 60.
-set far_limit 30000
-set far_sinks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [$driver getAvgXY] ok dx dy
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    # registers only: the lanes' clock gates stand where the tree put them
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {![string match DFF* $master_name] && ![string match SDF* $master_name]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] ok x y
-    if {abs($x - $dx) + abs($y - $dy) > $far_limit} {
-      lappend far_sinks [list $iterm $driver]
-    }
-  }
-}
-set index 0
-foreach entry $far_sinks {
-  lassign $entry iterm driver
-  set branch ""
-  foreach input [[$driver getInst] getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set branch [$input getNet]
-    }
-  }
-  if {$branch eq ""} {
-    error "eco: leaf buffer [[$driver getInst] getName] has no input net"
-  }
-  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-  set buffer [odb::dbInst_create $block $master "clkbuf_eco_$index"]
-  lassign [$iterm getAvgXY] ok x y
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  set own [odb::dbNet_create $block "clknet_eco_$index"]
-  $own setSigType CLOCK
-  $iterm disconnect
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $own
-  $iterm connect $own
-  puts "eco: [[$iterm getInst] getName] clocked by clkbuf_eco_$index from [$branch getName]"
-  incr index
-}
-puts "eco: $index registers far from their leaf buffer"
-
 # The platform bars every *xp* cell, the HB delay cells too; hold repair
 # needs them (flow/post_cts.tcl).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -191,12 +128,21 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+
+# A round that changed no net leaves the wiring as it is. Otherwise the
+# router sweeps the whole die twice even for a few dozen nets (about 19
+# minutes a sweep here at 8 threads); stepping it by hand, one incremental
+# sweep and then repair around the violations only, took as long.
+if {$changed == 0} {
+  puts "eco: no net changed, detailed routing skipped"
+} else {
   log_cmd detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+    incr rounds
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
 if {![design_is_routed]} {

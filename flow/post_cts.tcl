@@ -75,6 +75,67 @@ proc new_cell {master_name name x y} {
 set block [ord::get_db_block]
 set clock_buffer $::env(CTS_BUF_LIST)
 
+# Registers on branch nets
+# Each register that hangs on a branch net of the tree gets a leaf buffer of
+# its own beside it, fed from that net, so that it sits at the depth of the
+# other leaves. The tree builder gives a cluster of one register no leaf buffer
+# and hangs the register on the nearest branch net, which in run r12 left
+# u_flush/f1_digit[141] 37 um from its driver with 106 ps of clock slew at TT.
+set branch_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set branch 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set drives_clock 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+        set drives_clock 1
+      }
+    }
+    if {$drives_clock} {
+      set branch 1
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [[$inst getMaster] getType] eq "CORE"} {
+      lappend registers $iterm
+    }
+  }
+  if {$branch} {
+    foreach iterm $registers {
+      lappend branch_registers [list $iterm $net]
+    }
+  }
+}
+
+set index 0
+foreach entry $branch_registers {
+  lassign $entry iterm branch
+  set driver [net_driver $branch]
+  if {$driver eq ""} {
+    error "post_cts: branch net [$branch getName] has no driving cell"
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [$iterm getAvgXY] ok x y
+  set name "clkbuf_leaf_single_$index"
+  set buffer [new_cell $clock_buffer $name [expr {int($x)}] [expr {int($y)}]]
+  set net [odb::dbNet_create $block "clknet_leaf_single_$index"]
+  $net setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "post_cts: %s on branch net %s, %.1f um from %s, given %s" \
+    [[$iterm getInst] getName] [$branch getName] \
+    [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}] [[$driver getInst] getName] $name]
+  incr index
+}
+puts "post_cts: $index registers on branch nets given a leaf buffer of their own"
+
 # group the pins by macro: name -> {pin root}...
 set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
