@@ -329,6 +329,62 @@ rule "routing layers" {
     format "signals on $min_layer to $max_layer (clocks from $clock_layer), supply pins on M8 and M9"
 }
 
+# Frozen references
+# Pins, macros and the whole supply grid are final once the design is placed,
+# and every revision must keep them as the signed-off base has them.
+set reference_procs_only 1
+source $project/scripts/write_references.tcl
+
+proc compare_reference {file prefixes rows} {
+    set path $::project/signoff/reference/$file
+    set in [open $path]
+    set expected {}
+    foreach line [split [read $in] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {![llength $prefixes] || [lindex [split $line " "] 0] in $prefixes} {
+            dict incr expected $line
+        }
+    }
+    close $in
+    if {![dict size $expected]} {
+        error "signoff/reference/$file holds no rows to compare"
+    }
+    set found {}
+    foreach row $rows {
+        dict incr found $row
+    }
+    set missing [lmap row [dict keys $expected] {
+        if {[dict exists $found $row] && [dict get $found $row] == [dict get $expected $row]} continue
+        set row
+    }]
+    set added [lmap row [dict keys $found] {
+        if {[dict exists $expected $row] && [dict get $expected $row] == [dict get $found $row]} continue
+        set row
+    }]
+    if {[llength $missing] || [llength $added]} {
+        error "differs from signoff/reference/$file: [llength $missing] rows missing, first\
+            {[join [lrange $missing 0 2] {; }]}; [llength $added] rows new, first {[join [lrange $added 0 2] {; }]}"
+    }
+    return [llength $rows]
+}
+
+rule "pin order" {
+    set count [compare_reference pin_order.csv {} [concat [list $reference_pin_header] [reference_pin_rows $block]]]
+    format "%d pin shapes, supply straps included, as in signoff/reference/pin_order.csv" [expr {$count - 1}]
+}
+
+rule "outline and macros" {
+    set count [compare_reference supply_and_macros.txt {outline macro} [reference_macro_rows $block]]
+    format "die, core and %d macros as in signoff/reference/supply_and_macros.txt" [expr {$count - 2}]
+}
+
+rule "supply grid" {
+    set count [compare_reference supply_and_macros.txt {supply} [reference_supply_rows $block]]
+    format "VDD and VSS wires and vias on M1 to M9 in %d rows as in signoff/reference/supply_and_macros.txt" $count
+}
+
 # Scan tracing passes buffers and inverters, which the flow may add
 proc is_repeater {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]

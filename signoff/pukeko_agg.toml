@@ -87,3 +87,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are stitched after placement; scan_out is tied low in RTL"
+
+# abstract LEF, held to the one made from the signed-off base
+[[rebuilt]]
+committed = "signoff/reference/pukeko_agg.lef"
+built = "$run/results/pukeko_agg.lef"
