@@ -64,3 +64,37 @@ or run that covers it. Test names are runs of the testbench
      - high
      - Every right shift is a floor with a sticky bit, the sticky bit takes part in flush rounding, and carries are propagated before the shift.
      - cases ``review_round_sticky`` and ``review_carry_nines``
+
+Final RTL drop
+--------------
+
+The plan's section on quantize was reviewed against the requirements and the
+base revision's specification as built. The latency (a result at edge 15
+against the limit of 16), the credit loop (15 cycles against 16 credits) and
+the utilization (about 56%) held. Four faults were shown, and the plan was
+fixed before the drop's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1. The invalid test counted the total's digits plus ``e - q`` without regard for a zero coefficient. +1E40 - 1E40 holds an exact zero at exponent 40, and quantized to 1E0 it gave NaN with invalid where IEEE 754-2008 gives +0E0. A lone 0E+6111 failed the same way.
+     - high
+     - Invalid is raised only for a nonzero coefficient. A zero gives zero at exponent ``q`` whatever ``e - q`` is.
+     - case ``quant_zero_gap``, model test against ``decimal`` quantize; passes in the drop's bench (run r17)
+   * - Q2. The wide shift sat in the stage after F1, where the total is still in carry-save form and a negative one in ten's complement. 91 + 9 (stored as 9 and 0 with a carry) quantized to 1E2 toward zero gave 0E2 inexact in place of 1E2, and -13 read its round digit as 7.
+     - high
+     - The wide shift works on the magnitude after the carry propagation and the complement, in place of the base's 0-to-5-digit cut, with at most two added flush stages.
+     - case ``quant_pending_carry``, bench run ``latency`` on the drop (``FIGURE flush_latency_cycles``, 384-flush burst, at most 16): pass, 14 cycles (run r17)
+   * - Q3. With ``st`` set and ``q < e``, scaling the kept total ignored the mode. A true total of 1E-10 kept as +0 at ``e = -4`` gave +0E-10 toward positive, below the true value.
+     - medium
+     - The total is rounded at ``e`` under the mode first (round digit 0, sticky ``st``), then scaled by ``10**(e - q)`` and given the 34-digit test.
+     - case ``quant_sticky_below`` in each directed mode; passes in the drop's bench (run r17)
+   * - Q4. The ``[frozen]`` comparison against a base rebuilt in the same run cannot fail: a change to the floorplan or grid scripts moves both revisions together, and most of the grid cannot be compared by layer.
+     - medium
+     - The frozen items are also held to references committed from the signed-off base: the pin order, the abstract LEF (held with ``[[rebuilt]]``), and a listing of supply wires, vias and macro places. The die area is held by the locked goal.
+     - floorplan check (``scripts/check_floorplan.tcl``) against those references, shown to fail once on a moved pin and on a changed strap pitch (run r17); passes on the drop's placed database (r17) and the base's final database (r14)

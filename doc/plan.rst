@@ -17,6 +17,11 @@ can observe, are given in the interface specification (``doc/interface.rst``).
 This document covers how the engine computes, its pipeline, clocks, reset,
 scan, floorplan and power grid.
 
+Two revisions ship in the same outline. The sections up to "Size" describe
+the base revision. The final RTL drop adds quantize on flush, and section
+"Revision with quantize (final RTL drop)" gives its arithmetic, pipeline and
+build.
+
 Numbers and operations
 ----------------------
 
@@ -168,7 +173,8 @@ Flush
 
 A flush reads the total (with forwarding, like an accumulate), leaves it in
 place, and returns one Decimal128 value with flags. The rounding mode is the
-one most recently configured before the flush was accepted.
+one most recently configured before the flush was accepted. These steps are
+the base revision's flush, which the drop keeps while quantize is off.
 
 1. Specials. With ``nan`` set, or both ``pinf`` and ``ninf``, the result is
    the canonical quiet NaN (sign 0, combination 11111, every other bit 0).
@@ -250,7 +256,8 @@ Configure
 ~~~~~~~~~
 
 A configure sets the rounding mode for every flush accepted after it. The
-mode after reset is ties to even.
+mode after reset is ties to even. In the base revision the rest of the
+payload is ignored.
 
 Pipeline and latency
 --------------------
@@ -279,7 +286,8 @@ edge   stage       work
 =====  ==========  ===========================================================
 
 A flush result is transferred at the 13th edge after its record's, against
-the limit of 16. The drop's quantize fits in the spare cycles.
+the limit of 16. The drop's quantize fits in the spare cycles. The table is
+the base revision's pipeline. The drop changes only the flush stages.
 
 Read-modify-write loop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -384,8 +392,18 @@ macro inputs that are near missing hold, on nets with other loads, get a
 net of their own behind one cell, so that hold repair delays only them and
 not the setup paths that share their driver. Timing repair runs after that,
 with the port budgets read against the built tree. After routing, an ECO
-stage gives any register far from its leaf buffer a clock buffer of its own
-in the same way, and repairs slew, setup and hold on sign-off's extraction.
+stage repairs slew, setup and hold on sign-off's extraction.
+
+The tree builder gives a cluster of one register no leaf buffer and hangs
+that register straight on a branch net. In run r12 one flush register,
+placed among lane 1's registers 24 um from any other flush register, ended
+37 um from its branch buffer, one buffer shallower than every other
+register, with 114 ps of clock slew at SS. So after the tree is built, every
+register on a branch net gets a BUFx12 of its own beside it, fed from that
+net, which puts it at the depth of the leaves around it. On r12's placement
+this took the register to 0.4 um from its driver and the spread of register
+clock arrivals at SS from 74 to 56 ps, with setup and hold unchanged at the
+tree stage.
 
 Floorplan
 ---------
@@ -451,3 +469,218 @@ the estimate of 48,000. Each lane is about 14,400 cells, the result FIFO
 three lanes, because the requirements fix 384 groups and 12 macros, and
 two lanes would give 256 groups and about 1.50 records per cycle on uniform
 traffic, at the edge of the 1.5 target. The locked ceiling is 96,000 cells.
+
+
+Revision with quantize (final RTL drop)
+---------------------------------------
+
+The drop adds quantize on flush. A configure sets a target exponent ``q``,
+and every flush accepted after it returns IEEE 754-2008 quantize(total,
+1E(q)) under the configured mode, or NaN with the invalid flag when the
+coefficient would need more than 34 digits. The configure fields, the result
+bit and the ordering rules are in the interface specification. About 8% more
+logic goes into the configure decode, the flush tag and the flush unit.
+
+Both revisions ship. The base revision goes without quantize until the host
+query team approves the SQL scale semantics, so its signed-off RTL, scripts
+and database stay exactly as they are. The drop is kept as a patch under
+``eco/`` (RTL, model, generated cases and testbench), which make applies to
+a copy under ``build/``. Make therefore still rebuilds the base's signed-off
+database from the checkout, and builds the drop as the ORFS variant
+``quant`` from the patched copy with the same flow scripts and settings. The
+outline, pins, macro placement and power grid are frozen for the drop.
+
+Flush with quantize
+~~~~~~~~~~~~~~~~~~~
+
+With quantize off, a flush follows the base revision's steps exactly. With
+quantize on, the steps are these, with ``e`` the total's biased exponent and
+``q`` the biased target:
+
+1. Specials. With ``nan`` set, or both ``pinf`` and ``ninf``, the result is
+   the canonical quiet NaN with no flag. With one infinity flag alone, it is
+   the canonical quiet NaN with invalid set, as IEEE quantize of an infinity
+   to a finite exponent gives.
+
+2. Magnitude. The sign, ``M`` and the sticky bit ``st`` come from the
+   carry-propagate add and the complement exactly as in the base step 2, so
+   pending carries are resolved and a negative total is a magnitude before
+   any digit is looked at.
+
+3. Rounding position. For ``q >= e`` the rounding drops ``k = q - e``
+   digits: ``R = floor(M / 10**k)``, the round digit is digit ``k - 1`` of
+   ``M`` (0 for ``k = 0``), and the sticky bit is ``st`` together with any
+   nonzero digit below the round digit. ``M`` has at most 39 digits, so any
+   ``k`` of 40 or more gives ``R = 0``, round digit 0 and a sticky bit of
+   ``st`` or ``M != 0``. For ``q < e`` the rounding is at ``e`` itself:
+   ``R = M``, the round digit is 0 and the sticky bit is ``st``.
+
+4. Rounding. ``R`` is incremented under the mode table of the base step 4.
+   The result is inexact when the round digit or the sticky bit is nonzero.
+
+5. Scaling. For ``q < e`` the rounded ``R`` is multiplied by ``10**(e -
+   q)``. The coefficient is now at exponent ``q``.
+
+6. Invalid. A nonzero coefficient of 10**34 or more (more than 34 digits)
+   gives the canonical quiet NaN with invalid set and inexact and overflow
+   clear. The test is made after the increment, so 34 nines rounded up fail
+   it, and after the scaling. A zero coefficient never fails it, whatever ``e
+   - q`` is.
+
+7. Sign and encoding. A nonzero coefficient takes the total's sign. A zero
+   follows the base step 6, with this flush's inexact flag. The value is
+   encoded at exponent ``q``. The base step 5 does not apply, because ``q``
+   is never above 12287, and overflow is never set.
+
+For an exact total this is exactly IEEE quantize, and the model's tests
+compare it with Python's ``decimal`` module. The rounding at ``e`` in steps
+3 and 4 matters only for a total with ``st`` set. Such a total has already
+lost digits below ``e``, which no target can bring back, so quantize below
+``e`` rounds the kept total at ``e`` under the mode (counting the lost
+remainder as less than half a unit, as the base flush does) and scales it.
+Scaling the kept total without that rounding would break the directed
+modes. For ``q > e`` the round digit and sticky bit are those of the true
+total, so the result is the correctly rounded quantize whenever the kept
+total is the floor of the true one.
+
+Examples (exponents unbiased, ties to even unless stated):
+
+* 91 + 9. The entry holds digit 0 as 0, digit 1 as 9 and a pending carry
+  into digit 1. Step 2 resolves it to ``M = 100``, and quantize to 1E2
+  toward zero keeps ``R = 1`` with round digit 0 and no sticky bit, giving
+  1E2 exact. Reading the stored digits instead would see 90 and give 0E2.
+* -13. The entry holds the ten's complement ...987, whose digit 0 is 7.
+  Step 2 gives ``M = 13``, so quantize to 1E1 has round digit 3: -1E1 in
+  ties to even, -2E1 toward negative, both inexact.
+* 1234567890123456789012345678901234 + 1E-10 -
+  1234567890123456789012345678901234. The kept total is +0 at exponent -4
+  with ``st`` set. Quantize to 1E-10 toward positive rounds at -4 to 1E-4
+  and scales it to 1000000E-10, inexact. Toward negative, toward zero and
+  both ties modes give +0E-10, inexact. The mirrored negative total gives
+  -1000000E-10 toward negative.
+* +1E40 - 1E40. The total is an exact zero at exponent 40, and quantize to
+  1E0 gives +0E0 with no flag, although a one-digit total there would need
+  41 digits.
+* 9999999999999999999999999999999999 + 0.5 quantized to 1E0. ``R`` is the
+  34 nines with round digit 5, which rounds up to 10**34 and fails step 6.
+  Toward zero it stays the 34 nines, inexact.
+
+Configure and the flush tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dispatch's configuration register gains the quantize bit and the 14-bit
+target beside the mode. A configure with bit 3 clear turns quantize off, and
+one with bit 3 set and a target of at most 12287 turns it on at that target.
+A set bit 3 with a larger target leaves both as they were. Reset turns
+quantize off, and the target needs no reset because it is never used while
+quantize is off. The flush tag carries the quantize bit
+and the target down its delay line with the mode, 15 more bits per tag
+stage. The ordering rule is the mode's: a flush waits while the other stream
+holds an older configure, so it always carries the register as it stands,
+and two configures issued in one cycle are applied oldest first.
+
+Flush pipeline
+~~~~~~~~~~~~~~
+
+The base flush cuts the magnitude right by at most 5 digits (39 down to 34).
+Quantize needs a right shift of 0 to 40 digits with a sticky OR, and for
+``q < e`` a left scaling of up to 33 digits after the increment. The right
+shift works on the magnitude, so it can start only after the carry
+propagation (F2) and the complement (F3). It replaces the base's cut, whose
+amount becomes ``n - 34`` (at least 0) with quantize off and ``q - e`` (0 to
+40) with it on. The exponent difference is formed in F2 from the tag and
+the total's exponent.
+
+=====  ========  ==============================================================
+edge   stage     work
+=====  ========  ==============================================================
+6      F1        lane select on arrival, the tag with ``q``
+7      F2        carry propagation and sign, ``q - e``
+8      F3        magnitude and digit count, shift amount
+9-10   F4, F5    right shift of 0 to 40 digits with round digit and sticky
+11     F6        increment
+12     F7        scaling for ``q < e`` or exponent padding, invalid, specials,
+                 sign of zero and DPD encode
+13     E         result FIFO; ``res_valid`` rises
+=====  ========  ==============================================================
+
+This split adds one stage, and a result is transferred at the 14th edge
+after its record's. The budget allows a second added stage, if timing asks
+for one, so a result leaves at most 15 edges after its record, against the
+limit of 16. The credit loop grows by the same amount, to at most 15
+cycles, which 16 credits still cover at one flush per cycle. The 16-entry
+result FIFO therefore stays as it is.
+
+Size and frozen items
+~~~~~~~~~~~~~~~~~~~~~
+
+The base synthesized to about 71,000 cells, and the drop was planned at
+about 8% more, near 77,000 cells, or about 56% of the L-shaped core in the
+frozen outline (191.7 x 159.84 um, the notch from x = 115.02 um and
+y = 88.02 um). It came out at 71,291 cells with the macros, 1.6% above the
+base's 70,178, and 51.8% of the L-shaped core after placement against the
+base's 51.1% (run r17). The wide shift replaced the base's 0-to-5-digit cut
+and reuses its rounding and increment, so the added logic is the coarse
+shift stage, the fine shift and the target registers. Nothing is added to
+reach the planned size, and the size goals of the drop are ceilings.
+
+The drop's sign-off configuration, ``signoff/pukeko_agg_quant.toml``, holds
+it to the same locked limits, names the patched design and keeps pins, pin
+order, outline and the M8 and M9 supply layers with their vias in a
+``[frozen]`` table against the base's final database. That comparison alone
+cannot fail when a floorplan or grid script changes both revisions together,
+because make rebuilds the base from the same scripts. The frozen items are
+therefore also held to references committed from the signed-off base, each
+with its generator: the pin order, the block's abstract LEF (held with
+``[[rebuilt]]`` for both revisions), and a listing of every supply wire and
+via and every macro's place and orientation, which the floorplan check
+(``scripts/check_floorplan.tcl``) compares with both revisions' final
+databases. The die area is held by the locked goal. ``make signoff`` builds
+and signs off both revisions.
+
+
+Build and run time
+------------------
+
+``make signoff`` rebuilds both revisions from a clean checkout. The figures
+below are from run r14, the base revision's clean run (4 h 25 min in all)
+at 8 threads on a 15-core machine with 48 GB, with other work at low
+priority beside it (wall time and peak memory of each step, from ORFS's
+logs and ``/usr/bin/time``):
+
+==========================================  ===========  ============
+step                                        wall time    peak memory
+==========================================  ===========  ============
+synthesis                                   6 min        0.5 GB
+floorplan, grid                             4 min        1.1 GB
+placement                                   21 min       1.8 GB
+clock tree                                  9 min        2.2 GB
+global route                                28 min       3.2 GB
+detailed route                              107 min      26.1 GB
+fill, final report, GDS                     8 min        3.3 GB
+sign-off extraction for the ECO             5 min        2.0 GB
+ECO stage (31 nets routed again)            49 min       28.4 GB
+sign-off, then the project's own checks     27 min       9.0 GB
+==========================================  ===========  ============
+
+Detailed routing is half of the run and the only step that needs more
+than a few GB. Two detailed routes of this design (26 GB, and up to 28 GB
+in the ECO) do not fit in 48 GB together, so ``make signoff`` runs the two
+revisions' flows side by side, each at 8 threads, and lets one detailed
+route run at a time: the route stage and the ECO take one lock
+(``flock`` on ``build/pukeko_agg/.detailed-route.lock``). Each stage keeps a
+stamp of what it read and is redone only when that changes (run r18), so a
+second ``make signoff`` on the same build folder redoes only what changed.
+
+The ECO's detailed route works over the whole die in every early pass,
+about 19 minutes a pass here even for a few dozen nets, and stepping it by
+hand was no faster (run r15). The ECO is kept cheap at its cause instead:
+a round that changes no net skips routing, and the flow closes what the
+ECO used to repair (the register left on a branch net is now handled in
+the clock tree stage, run r16). With both ECOs free of routing, the plan
+for the two revisions is about 6 hours at 8 threads: the two flows reach
+global route together in about 1.2 hours, the base routes until about
+3 hours and the drop until about 5 hours, and both sign-off runs follow.
+An ECO that has to route adds about 50 minutes each. This is longer than
+we would like, and the next saving has to come from the detailed route
+itself, whose first pass found 28,563 violations (run r12).
