@@ -1,0 +1,291 @@
+Pukeko-AGG integration notes
+============================
+
+Pukeko-AGG is delivered as one flat hard block, ``pukeko_agg``, of
+191.7 x 159.84 um in ASAP7, and the chip places 16 copies of it. The block
+takes two 144-bit record streams from the column decompressor and returns
+one 144-bit result stream to the host result writer, all on one 800 MHz
+clock. It is L-shaped: the north-east corner is left to the decompressor,
+and the record pins sit on the two inner edges of that corner so that the
+decompressor's outputs reach them directly.
+
+Two revisions ship. The base revision is signed off in run r13, whose
+database is flow variant ``r12-eco`` and which ``make signoff`` builds as
+variant ``base-eco``. The final RTL drop adds quantize on flush (variant
+``quant-eco``). Both have the same outline, pins, pin order, macro placement
+and supply straps, so one integration serves both. What the ports do is
+specified in ``doc/interface.rst``, and this document covers how to place,
+connect and time the block.
+
+Outline
+-------
+
+The block's origin is its lower-left corner, and the figures below assume
+orientation R0. A mirrored copy moves the notch and every pin edge with it.
+
+================================  ===========================================
+item                              value
+================================  ===========================================
+bounding box (die)                191.7 x 159.84 um, 30,641 um2
+notch (north-east corner)         76.68 x 71.82 um, from x = 115.02 um and
+                                  y = 88.02 um to the box's corner
+core margin                       1.08 um on every side
+L-shaped core                     24,539 um2
+================================  ===========================================
+
+Inside the block the notch holds no cells and no wires on any layer from M1
+to M9. The abstract LEF (``scripts/write_abstract_lef.tcl``) gives the full
+box as the macro's size, with obstructions over the L-shaped area only, so a
+router can use the notch on every layer. Most placers still treat the size
+as one rectangle, so the decompressor needs a top floorplan that allows it to
+overlap the block's box in the notch.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and reaches 0.192 um into the block from
+its edge, on a routing track. Signals route on M2 to M7 inside the block.
+
+=====================================  =====  ====================  =====  ====================
+pins                                   count  edge                  layer  span (um)
+=====================================  =====  ====================  =====  ====================
+``in0_*`` (valid, ready, data[0:143])  146    notch west inner      M4     y = 90.25 to 156.54
+                                              edge, x = 115.02
+``in1_*`` (valid, ready, data[0:143])  146    notch south inner     M5     x = 117.28 to 188.36
+                                              edge, y = 88.02
+``res_*`` (valid, ready, data[0:143])  146    west edge, x = 0      M4     y = 3.37 to 89.24
+``scan_*``, ``rst_n``, ``core_clk``    19     south edge, y = 0     M5     x = 4.76 to 64.62
+=====================================  =====  ====================  =====  ====================
+
+Within each stream the order is valid, ready, then data bit 0 upward, going
+north on the west edges and east on the south edges. The south edge runs
+``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]`` and so on to ``scan_out[7]``,
+then ``scan_en``, ``rst_n`` and ``core_clk``, which is nearest the middle of
+the die. Data bits 139 to 143 of both record streams are spare and not read.
+
+``signoff/reference/pin_order.csv`` is the integration view of the pins: it
+lists every pin with its edge, its place in the order, direction, layer,
+centre and size, and the supply pins with the edge ``core``. It was written
+from the signed-off base (``scripts/write_references.tcl``), and sign-off
+holds the drop's pins and pin order to the base's.
+
+Supplies
+--------
+
+The supply pins are the block's top straps, 1.6 um wide at a pitch of
+21.6 um, with M8 horizontal and M9 vertical. They stop short of the notch.
+
+=====  =====  ===========================  ==================================
+net    layer  strap centres (um)           extent
+=====  =====  ===========================  ==================================
+VDD    M9     x = 8.68 + 21.6 k, k = 0..8  k = 0..4 full height, k = 5..8 up
+                                           to y = 87.02
+VDD    M8     y = 8.68 + 21.6 k, k = 0..6  k = 0..3 full width, k = 4..6 up
+                                           to x = 114.02
+VSS    M9     x = 5.08 + 21.6 k, k = 0..8  k = 0..5 full height, k = 6..8 up
+                                           to y = 87.02
+VSS    M8     y = 5.08 + 21.6 k, k = 0..7  k = 0..3 full width, k = 4..7 up
+                                           to x = 114.02
+=====  =====  ===========================  ==================================
+
+The block has no other supply pins, so the chip's grid must connect to
+these straps. The block's own grid goes down through M7, M6 and M5 straps to
+the M1 and M2 rails, and each macro's M4 rails have M5 straps of their own.
+
+The limit on static IR drop is 3% of the supply on each rail. Run r13 signed
+the block off at 1.56% (10.9 mV) on VDD and 1.10% (7.7 mV) on VSS, at 0.7 V,
+with the power of the workload run (84.6 mW at TT) and every M9 strap fed
+over its whole length as an ideal source. That power has 5.4 mW in each
+macro, more than the 2.5 mW that the specification sets for the analysis. In the chip
+the drop of the chip's grid down to these straps comes on top, because the
+drops of the two levels add. With the block's share as measured, the chip's
+grid may therefore drop at most 1.44% (10.1 mV) to VDD and 1.90% (13.3 mV)
+to VSS at the block's M9 straps, or less if the block is given a larger
+share.
+
+Clock and reset
+---------------
+
+``core_clk`` is the only clock port. In the functional mode it carries the
+800 MHz clock (1.25 ns, 35 ps setup and 8 ps hold uncertainty). For scan
+shift the chip's test clock controller drives the same port at 100 MHz, and
+the chip selects between the two ahead of the block. The block's tree
+starts at the pin, and the mean clock arrival at its registers was 323.7 ps
+at SS, 234.4 ps at TT and 186.3 ps at FF in r13.
+
+Every port budget is measured against that mean arrival, not against the
+pin. The budgets below hold when the chip clocks the registers on the other
+side of each stream at the same time as the block's registers, which is what
+a top tree gets when it treats the block as a sink with the insertion delay
+of its timing view. Each port is budgeted with a ``BUFx2_ASAP7_75t_R``
+driver and a 5 fF load.
+
+===============================  =========  =========================
+ports                            direction  budget (func)
+===============================  =========  =========================
+``in0_valid``, ``in0_data``      in         500 ps
+``in1_valid``, ``in1_data``      in         500 ps
+``in0_ready``, ``in1_ready``     out        500 ps
+``res_ready``                    in         625 ps
+``res_valid``, ``res_data``      out        625 ps
+``scan_in``, ``scan_out``        in, out    625 ps (5 ns in shift)
+===============================  =========  =========================
+
+Every input goes straight into a register and every output comes straight
+from one. The port skew, the spread of clock arrival at the port registers,
+was 32.0 ps in r13. Hold at FF closed with +2.3 ps inside the block (r13),
+so flat timing of the chip can show hold misses inside the block that the
+block's own run did not.
+
+``rst_n`` is asynchronous and active low. Two flip-flops synchronize it,
+after which every register resets synchronously, so ``core_clk`` must run
+during reset. Its wire from the pin to the first synchronizer stage is
+bounded to one period (``set_max_delay`` of 1.25 ns), and it has no hold
+relation to the clock. ``in0_ready``, ``in1_ready`` and ``res_valid`` fall
+by the third rising edge after ``rst_n`` falls, and the ready outputs rise
+132 or 133 cycles after it rises, once the clear sweep of the 128 entries is
+done.
+
+Modes and scan
+--------------
+
+There are two modes, each with its own SDC:
+
+=========  ==============  ==================  ===================================
+mode       SDC             clock on core_clk   held by case analysis
+=========  ==============  ==================  ===================================
+func       ``func.sdc``    core_clk, 800 MHz   ``scan_en`` = 0
+shift      ``shift.sdc``   scan_clk, 100 MHz   ``scan_en`` = 1, ``rst_n`` = 1
+=========  ==============  ==================  ===================================
+
+Capture runs on ``core_clk`` and is timed by ``func``. With ``scan_en``
+high, every flip-flop shifts along one of eight chains from ``scan_in[k]``
+to ``scan_out[k]``, and the lane clock gates pass the clock. Each chain has
+1,053 flip-flops (r13), and every stage inverts, because the scan flip-flop
+has only an inverted output. A pattern shifted in therefore appears at
+``scan_out[k]`` 1,053 shift cycles later, complemented. The first stage of
+the reset synchronizer is the only flip-flop on no chain. ``scan_en`` must
+change only while the clock is stopped between modes, and it must be 0 in
+functional operation.
+
+Host protocol
+-------------
+
+The streams use valid/ready, and a record is taken at a rising edge where
+both are high. A configure record (opcode 3) carries its settings in the
+value field:
+
+=====  ========  =========  ==================================================
+bits   field     revision   meaning
+=====  ========  =========  ==================================================
+2:0    mode      both       rounding mode: 0 ties to even, 1 ties away, 2
+                            toward positive, 3 toward negative, 4 toward
+                            zero; 5 to 7 leave the mode as it was
+3      quantize  drop       1 turns quantize on at the target, 0 turns it off
+17:4   target    drop       biased target exponent (bias 6176), 0 to 12287
+=====  ========  =========  ==================================================
+
+The base revision ignores bits 127:3, so a host that sends zeros there sees
+the base behaviour from both revisions. The drop uses result bit 142 as an
+invalid flag. The full rules, including a target out of range, are in the
+interface specification (``doc/interface.rst``, section "Revision with
+quantize (final RTL drop)").
+
+A flush result is transferred at most 16 rising edges after its record,
+with ``res_ready`` held high and no other records in the way. The base takes
+13 (r13). The result FIFO has 16 entries, and the block holds one credit per
+entry: a flush, or a record for a group out of range, takes a credit when it
+issues and returns it when its result is transferred. With ``res_ready``
+high the loop from issue to the reuse of a returned credit is 13 cycles in
+the base, and the drop keeps it within 16, so flushes can be sent at one per
+cycle without a stall. If the host holds ``res_ready`` low, 16 results
+can be outstanding, after which the next result-producing record waits at
+the head of its stream and the records behind it wait too. Accumulates for
+other groups keep flowing on the other stream until an older
+result-producing record blocks them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the signed-off database into
+``build/handoff/REVISION/`` (REVISION is ``base-eco`` by default,
+``quant-eco`` with ``FLOW_VARIANT=quant``, or any variant named by
+``REVISION``). None of them is committed.
+
+=================================  ==================================================
+file                               contents
+=================================  ==================================================
+``pukeko_agg.gds``                 layout, the flow's ``6_final.gds``
+``pukeko_agg.odb``                 final OpenROAD database, ``6_final.odb``
+``pukeko_agg.lef``                 abstract: outline, signal and supply pins, and
+                                   obstructions over the L-shaped area on every layer
+``pukeko_agg.v``                   netlist without fill and tap cells
+``pukeko_agg.pg.v``                the same netlist with the supply connections
+``pukeko_agg_CORNER.lib``          timing view at CORNER (SS, TT or FF), func mode
+``spef/pukeko_agg_CORNER.spef``    sign-off's extraction for CORNER
+``sdc/``                           the mode SDCs and the files they read, as in
+                                   ``constraints/``
+``pin_order.csv``                  copy of ``signoff/reference/pin_order.csv``
+``README.txt``                     source database and commit, size and checksum of
+                                   every file
+``logs/timing_views.txt``          a few arcs of each timing view
+=================================  ==================================================
+
+Each timing view was written by ``write_timing_model`` in a session with
+that corner alone loaded, from the final database and sign-off's SPEF for
+the corner, and from ``func.sdc`` without its ``set_driving_cell`` lines.
+With several corners in one session the fast view gets the slow
+clock-to-output, and the driving cell of the clock port would be added to
+every arc. The views give setup and hold at each input, clock-to-output
+tables over the output load, and the block's own clock insertion as clock
+tree path arcs. With an ideal clock at the top, the timer takes the block's
+registers as balanced with the top's and leaves those arcs out. Once the
+top's tree is propagated, the checks count the block's own tree.
+``scan_en`` has no arcs, because ``func`` holds it at 0. VDD and VSS appear
+as plain pins.
+
+Some arcs of the r13 views follow. The first rows were read back with the
+clock propagated to the block's pin and a 5 fF load
+(``logs/timing_views.txt``), and the last two are the clock tree path arcs
+of ``core_clk``, the smaller and the larger of rise and fall:
+
+==================  ===============  =========  =========  =========
+port                arc              SS (ps)    TT (ps)    FF (ps)
+==================  ===============  =========  =========  =========
+``res_valid``       clock-to-output      477.6      359.7      293.1
+``res_data[0]``     clock-to-output      415.8      310.2      250.3
+``in0_ready``       clock-to-output      403.7      299.0      239.7
+``in0_data[0]``     setup                  8.2      -19.9      -32.5
+``in0_data[0]``     hold                  95.1       87.9       82.2
+``in1_data[0]``     setup                 -8.0      -34.8      -45.0
+``in1_data[0]``     hold                 108.3       98.1       90.8
+``res_ready``       setup                185.5      136.2      114.7
+``core_clk``        clock tree, min      187.9      148.8      126.3
+``core_clk``        clock tree, max      335.0      264.7      222.9
+==================  ===============  =========  =========  =========
+
+The SPEF files name the nets as the netlist does, with ``|`` as the
+hierarchy divider. For flat timing of the chip, read ``pukeko_agg.v`` with
+the top and read each corner's SPEF with ``read_spef -path`` and the
+instance's name. The SDCs source sign-off's clock-arrival script (``/opt/signoff/sdc.tcl``)
+for the mean clock arrival, and they take the port budgets from it.
+
+What was not checked
+--------------------
+
+* The timing views are estimates. Sign-off does not compare them with the
+  layout, and ``write_timing_model`` sets the SDC's derates aside, so their
+  arcs hold no OCV. A top that applies its own 5% derate to cells covers the
+  block's arcs too. No port path passes through a macro.
+* Timing figures of paths that touch the register-file macros rest on the
+  macros' typical-only view, scaled by the SDC for SS and FF, and are
+  estimates as well.
+* The three SPEF files are one extraction, since one set of RC rules serves
+  every corner.
+* There are no timing views for the shift mode. Shift timing at the chip
+  needs flat timing with ``shift.sdc``.
+* The IR-drop figure covers the block alone, fed at its M9 straps, and the
+  chip's grid has not been analysed with it.
+* Flat timing of the block within the chip has not been run.
+* The drop's views wait for its sign-off, and the pin order and the abstract
+  LEF of the drop are held to the base's by that sign-off.
