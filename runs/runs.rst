@@ -135,3 +135,57 @@ taps and macros over the L-shaped core (the core less the notch).
      - incremental
      - 0 judged, 0 router markers
      - 191.7 x 159.84 um, 53.0%
+   * - :doc:`r15 <r15_eco_route_steps>`
+     - r13's ECO on a copy of r12, detailed route in single steps
+     - detailed route of the ECO (stopped there)
+     - not timed
+     - not timed
+     - not timed
+     - incremental
+     - 0 router markers after 3 passes
+     - 191.7 x 159.84 um
+   * - :doc:`r16 <r16_branch_register>`
+     - 22b8863 (clock tree fix), from r12's placement
+     - global route
+     - +19.99 ps (global route)
+     - 0
+     - +9.31 ps (tree stage)
+     - 0
+     - not run
+     - 191.7 x 159.84 um
+   * - :doc:`r17 <r17_quant_global_route>`
+     - quantize revision (eco/quant, 0bdb213), flow of 22b8863
+     - global route
+     - +19.5 ps (global route)
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 191.7 x 159.84 um, 51.8% placed
+   * - :doc:`r18 <r18_stage_stamps>`
+     - c9081f9 (stage stamps), flow to placement
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 191.7 x 159.84 um, 51.1% placed
+   * - :doc:`r14 <r14_clean_signoff>`
+     - 6e7daa4, one ``make signoff`` from a clean clone
+     - GDS, ECO and sign-off (SIGNOFF PASS)
+     - +10.1 ps (sign-off, SS)
+     - 0
+     - +2.3 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 53.0%
+   * - :doc:`r19 <r19_quant_first_signoff>`
+     - quantize revision (0bdb213), r17 continued to GDS
+     - GDS and sign-off before the ECO (FAIL: setup, one clock pin's slew)
+     - -11.9 ps (sign-off, SS)
+     - -0.045 ns
+     - +2.1 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um
