@@ -71,6 +71,41 @@ log_cmd global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Clock slew at the sinks. repair_design leaves clock nets alone, and sign-off
+# judges their slew at TT, which this session does not time; the ECO's make
+# rule lists the sinks over the limit at TT first (scripts/clock_sink_slew.tcl,
+# file ECO_CLOCK_SLEW). The driver of each such sink's net is resized to the
+# strongest clock buffer. In run r19 one lane register at the end of a long
+# leaf net had 61.8 ps against 60.
+set clock_slew_file $::env(ECO_CLOCK_SLEW)
+if {![file exists $clock_slew_file]} {
+  error "eco: no $clock_slew_file"
+}
+set strongest BUFx24_ASAP7_75t_L
+set handle [open $clock_slew_file]
+set clock_drivers {}
+while {[gets $handle line] >= 0} {
+  lassign $line driver master pin slew
+  puts "eco: clock sink $pin at $slew ps at TT, driven by $driver ($master)"
+  if {$driver ni $clock_drivers} {
+    lappend clock_drivers $driver
+  }
+}
+close $handle
+foreach driver $clock_drivers {
+  set inst [$block findInst $driver]
+  if {$inst eq "NULL"} {
+    error "eco: no clock driver $driver"
+  }
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] || $master eq $strongest} {
+    puts "eco: clock driver $driver ($master) is not a smaller buffer, left as it is"
+    continue
+  }
+  log_cmd replace_cell $driver $strongest
+}
+puts "eco: [llength $clock_drivers] clock drivers over the TT slew limit"
 log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin 5 -verbose
 

@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 FLOW_WORK ?= $(abspath $(BUILD))/pukeko_agg
 NUM_CORES ?= 8
+# threads of detailed routing and of the ECO, which run alone (ROUTE_LOCK)
+ROUTE_CORES ?= $(NUM_CORES)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 is kept out because it has no scan twin.
@@ -23,7 +25,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 PLACED_ODB := $(FLOW_RUN)/results/3_place.odb
 
-.PHONY: synth floorplan place cts route finish flow-status check-floorplan early signoff check-final scan-sim
+.PHONY: synth floorplan place cts grt route finish flow-status check-floorplan early signoff check-final scan-sim
 
 # Restart by content
 # Each stage keeps a stamp in build/pukeko_agg/VARIANT/stamps with the hash of
@@ -31,7 +33,7 @@ PLACED_ODB := $(FLOW_RUN)/results/3_place.odb
 # stamp. A stage whose stamp differs is cleared with every later stage and
 # run again. A stage whose stamp matches keeps its results, dated after the
 # previous stage's, so that ORFS finds nothing to do in a checkout laid anew.
-FLOW_STAGES := synth floorplan place cts route finish
+FLOW_STAGES := synth floorplan place cts grt route finish
 STAMP_STAGES := $(FLOW_STAGES) parasitics eco
 STAMP_DIR = $(FLOW_RUN)/stamps
 FLOW_RESULTS = $(FLOW_RUN)/results
@@ -41,17 +43,19 @@ synth_READS = $(wildcard rtl/*.sv constraints/*.sdc)
 floorplan_READS = flow/floorplan.tcl flow/outline.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/pdn.tcl
 place_READS = flow/scan_stitch.tcl flow/supply_connect.tcl
 cts_READS = flow/pre_cts.tcl flow/post_cts.tcl
-route_READS = flow/pre_global_route.tcl
+grt_READS = flow/pre_global_route.tcl
+route_READS =
 finish_READS = flow/final_report.tcl
 parasitics_READS = signoff/pukeko_agg.toml signoff/pukeko_agg.limits.toml
-eco_READS = flow/eco.tcl
+eco_READS = flow/eco.tcl scripts/clock_sink_slew.tcl
 
 # results of each stage, in the order they are written
 synth_WRITES = $(FLOW_RESULTS)/clock_period.txt $(FLOW_RESULTS)/1_*
 floorplan_WRITES = $(FLOW_RESULTS)/2_*
 place_WRITES = $(FLOW_RESULTS)/3_* $(FLOW_RESULTS)/scan_chains.txt
 cts_WRITES = $(FLOW_RESULTS)/4_*
-route_WRITES = $(FLOW_RESULTS)/5_*
+grt_WRITES = $(FLOW_RESULTS)/5_1_*
+route_WRITES = $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route*
 finish_WRITES = $(FLOW_RESULTS)/6_*
 parasitics_WRITES = $(ECO_SPEF)
 eco_WRITES = $(ECO_RUN)
@@ -60,7 +64,7 @@ eco_WRITES = $(ECO_RUN)
 # the command line (VERILOG_FILES of the quant variant, for example) but
 # these, which change where a run goes, how fast or what it reports, and not
 # what it builds. A file named in a setting counts by its content.
-STAMP_IGNORED := FLOW_VARIANT FLOW_WORK BUILD NUM_CORES THREADS TEST PLACED_ODB SCAN_NETLIST \
+STAMP_IGNORED := FLOW_VARIANT FLOW_WORK BUILD NUM_CORES ROUTE_CORES THREADS TEST PLACED_ODB SCAN_NETLIST \
 	SIGNOFF_VARIANT SIGNOFF_ARGS SKIP_REPORT_METRICS
 COMMAND_LINE = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
 STAMP_SETTINGS = $(filter-out $(STAMP_IGNORED),$(COMMAND_LINE))
@@ -73,20 +77,23 @@ stage_stamp = python3 scripts/stage_stamp.py $(1) $(2) --stamps $(STAMP_DIR) \
 floorplan: synth
 place: floorplan
 cts: place
-route: cts
+grt: cts
+route: grt
 finish: route
 
 # Two detailed routes of this design do not fit in 48 GB together, so the
-# route stage and the ECO take this lock and one revision waits for the other
+# detailed route stage and the ECO take this lock and one revision waits for
+# the other. They run at ROUTE_CORES threads.
 ROUTE_LOCK = flock $(FLOW_WORK)/.detailed-route.lock
 route_LOCK = $(ROUTE_LOCK)
+route_CORES = $(ROUTE_CORES)
 
 $(FLOW_STAGES):
 	@$(call stage_stamp,check,$@)
 	@mkdir -p $(FLOW_WORK)
 	@if [ ! -f $(STAMP_DIR)/$@ ]; then \
 	  echo "$(FLOW_MAKE) $@"; \
-	  $($@_LOCK) $(FLOW_MAKE) $@ && $(call stage_stamp,record,$@); \
+	  $($@_LOCK) $(FLOW_MAKE) $(if $($@_CORES),NUM_CORES=$($@_CORES)) $@ && $(call stage_stamp,record,$@); \
 	fi
 
 # which stages of FLOW_VARIANT are current, without running any
@@ -125,18 +132,27 @@ scan-sim:
 	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(FLOW_RUN)/results/scan_chains.txt \
 	  --work $(BUILD)/scan/$(FLOW_VARIANT)
 
-# Both revisions from one command. Their flows run side by side, each at
-# NUM_CORES threads, with detailed routing one at a time (ROUTE_LOCK). The
-# drop's [frozen] check reads the base's ECO database, so sign-off starts
-# when both ECOs are done. Each verdict is printed at the end.
+# Both revisions from one command. First the base's flow to its ECO runs
+# beside the drop's flow to global route, each at NUM_CORES threads. Then the
+# base's sign-off runs beside the drop's detailed route and ECO, and the
+# drop's sign-off follows; its [frozen] check reads the base's ECO database.
+# Detailed routes run one at a time (ROUTE_LOCK) at ROUTE_CORES threads.
+# Each verdict is printed at the end, or "no verdict" where sign-off did not
+# run.
 SIGNOFF_REVISIONS := base quant
 
 signoff:
-	$(MAKE) --no-print-directory -j2 eco-base eco-quant
 	status=0; \
-	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-quant || status=1; \
+	$(MAKE) --no-print-directory -j2 -k eco-base quant-grt || status=1; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory -j2 -k signoff-base signoff-quant || status=1; \
+	fi; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "$$revision: $$(tail -n 1 $(BUILD)/signoff-$$revision.out)"; \
+	  if [ -s $(BUILD)/signoff-$$revision.out ]; then \
+	    echo "$$revision: $$(tail -n 1 $(BUILD)/signoff-$$revision.out)"; \
+	  else \
+	    echo "$$revision: no verdict"; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -144,7 +160,8 @@ signoff:
 eco-base:
 	$(MAKE) --no-print-directory eco FLOW_VARIANT=base
 
-signoff-base:
+signoff-base: eco-base
+	rm -f $(BUILD)/signoff-base.out
 	$(MAKE) --no-print-directory signoff-revision FLOW_VARIANT=base SIGNOFF_LOG=$(BUILD)/signoff-base.out
 
 # Sign-off of FLOW_VARIANT's ECO database with SIGNOFF_CONFIG_FILE, then the
@@ -175,6 +192,9 @@ ECO_VARIANT := $(ECO_FROM)-eco
 ECO_SOURCE := $(FLOW_WORK)/$(ECO_FROM)
 ECO_RUN := $(FLOW_WORK)/$(ECO_VARIANT)
 ECO_SPEF := $(abspath $(BUILD))/signoff-eco-spef/$(ECO_FROM)
+# clock sinks over this slew at TT get a stronger driver in the ECO: the
+# specification's 60 ps less 5%
+ECO_CLOCK_SLEW_PS := 57
 ECO_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
@@ -205,7 +225,14 @@ do-eco:
 	cp -a $(ECO_SOURCE)/results/. $(ECO_RUN)/results/
 	$(ECO_MAKE) vars
 	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
-	  ECO_SPEF_DIR=$(ECO_SPEF)/parasitics $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(NUM_CORES) \
+	  ODB=$(ECO_SOURCE)/results/6_final.odb SDC=$(ECO_SOURCE)/results/6_final.sdc \
+	  SPEF=$(ECO_SPEF)/parasitics/TT.spef LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	  SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_PS) OUT=$(ECO_RUN)/clock_slew.txt \
+	  $(STEP_TIME) openroad -no_splash -exit -threads $(NUM_CORES) $(abspath scripts/clock_sink_slew.tcl) \
+	  2>&1 | tee $(ECO_RUN)/logs/6_0_clock_slew.log
+	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
+	  ECO_SPEF_DIR=$(ECO_SPEF)/parasitics ECO_CLOCK_SLEW=$(ECO_RUN)/clock_slew.txt \
+	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
 	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco.log
 	$(ECO_MAKE) do-6_report do-gds
 	@$(call stage_stamp,record,eco)

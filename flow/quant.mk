@@ -30,12 +30,12 @@ ifeq ($(FLOW_VARIANT),quant)
 synth_READS += $(wildcard $(QUANT_SRC)/rtl/*.sv)
 endif
 
-.PHONY: quant-src quant-synth quant-floorplan quant-place quant-cts quant-route quant-finish \
+.PHONY: quant-src quant-synth quant-floorplan quant-place quant-cts quant-grt quant-route quant-finish \
 	quant-check-floorplan quant-early quant-eco quant-signoff
 
 quant-src: $(QUANT_SRC)/.patched
 
-quant-synth quant-floorplan quant-place quant-cts quant-route quant-finish quant-eco: quant-src
+quant-synth quant-floorplan quant-place quant-cts quant-grt quant-route quant-finish quant-eco: quant-src
 	$(QUANT_MAKE) $(patsubst quant-%,%,$@)
 
 quant-check-floorplan: quant-src
@@ -50,7 +50,8 @@ quant-early: quant-src
 eco-quant: quant-src
 	$(QUANT_MAKE) eco
 
-signoff-quant: quant-src
+signoff-quant: eco-quant
+	rm -f $(BUILD)/signoff-quant.out
 	$(QUANT_MAKE) signoff-revision SIGNOFF_CONFIG_FILE=signoff/pukeko_agg_quant.toml \
 	  SIGNOFF_DEFINES='-D base=$(FLOW_WORK)/base-eco' SIGNOFF_LOG=$(BUILD)/signoff-quant.out \
 	  UTILIZATION_TARGET=$(QUANT_UTILIZATION) XCHECK_BUILD=$(BUILD)/xcheck-quant \
