@@ -6,6 +6,16 @@ Every run is at full size (three lanes, 12 macros) with the ORFS flow in
 derate, hold at FF. Placement figures use ideal clocks. Utilization is cells,
 taps and macros over the L-shaped core (the core less the notch).
 
+Runs r14 to r19 name commits that are not in this repository's history
+(6e7daa4, 22b8863, 0bdb213, c9081f9, a1db9ec, 92d7300, 4e2a8b8, fc417e5).
+Those commits did not land; their changes were committed again in their
+final form as 614c3aa to b38aba7: the stage stamps in fd9bd74, the clock
+tree fix and the ECO changes of r15 and r16 in b6c006a, the floorplan
+references in c9c1846, the drop's patches in 82d6628 and the hand-off in
+b49fa68. Their records stand as what those runs showed, but no landed
+commit reproduces them by hash; run r20 is the clean run of a landed
+commit.
+
 .. list-table::
    :header-rows: 1
 
