@@ -3,8 +3,10 @@
 # Sign-off judges clock slew at TT with one corner loaded, against the
 # specification's 60 ps. The ECO stage times SS and FF only, so it first runs
 # this script: the typical libraries alone, the database's SDC with the tree
-# propagated, and sign-off's TT extraction. Each sink over SLEW_LIMIT_PS is
-# written to OUT with the cell that drives its clock net:
+# propagated, and sign-off's TT extraction. A sink is a clock pin of a
+# register or macro (the clock tree's dummy loads are not). Each sink over
+# SLEW_LIMIT_PS is written to OUT with the cell that drives its clock net, as
+# one Tcl list a line, since names hold escaped brackets:
 #   driver_instance driver_master sink_pin slew_ps
 # The file is written even when empty, so that a missing file means the step
 # did not run.
@@ -64,6 +66,9 @@ foreach net [$block getNets] {
     if {$pin eq "NULL" || $pin eq ""} {
       error "clock_sink_slew: no timing pin $name"
     }
+    if {![get_property $pin is_clock]} {
+      continue
+    }
     set slew [get_property $pin slew_max]
     if {$slew eq ""} {
       error "clock_sink_slew: no slew at $name"
@@ -77,7 +82,7 @@ foreach net [$block getNets] {
       if {$driver eq ""} {
         error "clock_sink_slew: clock net [$net getName] has no driving cell"
       }
-      lappend over [format "%s %s %s %.2f" [$driver getName] [[$driver getMaster] getName] $name $slew]
+      lappend over [list [$driver getName] [[$driver getMaster] getName] $name [format %.2f $slew]]
     }
   }
 }
