@@ -66,10 +66,6 @@ puts "eco: [dict size $masters] cells locked"
 
 log_cmd global_route -start_incremental
 
-# The platform bars every *xp* cell, the HB delay cells too; hold repair
-# needs them (flow/post_cts.tcl).
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Clock slew at the sinks. repair_design leaves clock nets alone, and sign-off
@@ -107,6 +103,13 @@ foreach driver $clock_drivers {
 }
 puts "eco: [llength $clock_drivers] clock drivers over the TT slew limit"
 log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+
+# The platform bars every *xp* cell, the HB delay cells too; hold repair
+# needs them (flow/post_cts.tcl). They are allowed only now: in run r20,
+# with them allowed before repair_design, it buffered a long flush net with
+# an HB1xp67 86 um from its load, whose pins then saw 0.364 ns at SS after
+# routing (limit 0.32), where the net had passed before the ECO.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 log_cmd repair_timing -hold -hold_margin 5 -verbose
 
 # a resized cell may now overlap its neighbours: it moves with the new ones

@@ -184,6 +184,24 @@ signoff-revision:
 	$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(XCHECK_BUILD) XCHECK_ARGS='$(XCHECK_ARGS)' || status=1; \
 	exit $$status
 
+# Figures for the run record of FLOW_VARIANT's signed-off ECO database: the
+# layout picture with the cells coloured by unit, and the clock tree per unit
+# at SS and FF on sign-off's extraction of that database, into
+# build/record/FLOW_VARIANT
+RECORD_DIR = $(abspath $(BUILD))/record/$(FLOW_VARIANT)
+RECORD_SPEF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_FILE)))/parasitics
+RECORD_ODB = $(FLOW_WORK)/$(SIGNOFF_VARIANT)/results/6_final.odb
+
+.PHONY: record-figures
+record-figures:
+	mkdir -p $(RECORD_DIR)
+	ODB=$(RECORD_ODB) PNG=$(RECORD_DIR)/units.png openroad -no_splash -exit scripts/layout_picture.tcl
+	set -e -o pipefail; for corner in SS FF; do \
+	  ODB=$(RECORD_ODB) CORNER=$$corner SPEF=$(RECORD_SPEF_DIR)/$$corner.spef \
+	    openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl \
+	    | tee $(RECORD_DIR)/clock_tree_$$corner.log; \
+	done
+
 # ECO on a routed run, as a stage of its own: FLOW_VARIANT's final database
 # and sign-off's extraction of it go in, variant FLOW_VARIANT-eco comes out
 # with its own final report and GDS (flow/eco.tcl).

@@ -31,7 +31,7 @@ synth_READS += $(wildcard $(QUANT_SRC)/rtl/*.sv)
 endif
 
 .PHONY: quant-src quant-synth quant-floorplan quant-place quant-cts quant-grt quant-route quant-finish \
-	quant-check-floorplan quant-early quant-eco quant-signoff
+	quant-check-floorplan quant-early quant-eco quant-signoff quant-record-figures
 
 quant-src: $(QUANT_SRC)/.patched
 
@@ -56,6 +56,9 @@ signoff-quant: eco-quant
 	  SIGNOFF_DEFINES='-D base=$(FLOW_WORK)/base-eco' SIGNOFF_LOG=$(BUILD)/signoff-quant.out \
 	  UTILIZATION_TARGET=$(QUANT_UTILIZATION) XCHECK_BUILD=$(BUILD)/xcheck-quant \
 	  XCHECK_ARGS='$(QUANT_XCHECK_ARGS)'
+
+quant-record-figures:
+	$(QUANT_MAKE) record-figures SIGNOFF_CONFIG_FILE=signoff/pukeko_agg_quant.toml
 
 # the four-state reset simulation on the drop's RTL
 QUANT_XCHECK_ARGS = $(foreach file,$(notdir $(wildcard $(QUANT_SRC)/rtl/*.sv)),--replace rtl/$(file)=$(QUANT_SRC)/rtl/$(file))
