@@ -185,11 +185,13 @@ signoff-revision:
 	exit $$status
 
 # Figures for the run record of FLOW_VARIANT's signed-off ECO database: the
-# layout picture with the cells coloured by unit, and the clock tree per unit
-# at SS and FF on sign-off's extraction of that database, into
-# build/record/FLOW_VARIANT
+# layout picture with the cells coloured by unit, the clock tree per unit at
+# SS and FF on sign-off's extraction of that database, and the five worst
+# setup (SS) and hold (FF) endpoints of each mode from sign-off's timing,
+# into build/record/FLOW_VARIANT
 RECORD_DIR = $(abspath $(BUILD))/record/$(FLOW_VARIANT)
-RECORD_SPEF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_FILE)))/parasitics
+RECORD_SIGNOFF_DIR ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG_FILE)))
+RECORD_SPEF_DIR ?= $(RECORD_SIGNOFF_DIR)/parasitics
 RECORD_ODB = $(FLOW_WORK)/$(SIGNOFF_VARIANT)/results/6_final.odb
 
 .PHONY: record-figures
@@ -201,6 +203,10 @@ record-figures:
 	    openroad -no_splash -exit -threads $(NUM_CORES) scripts/clock_tree_report.tcl \
 	    | tee $(RECORD_DIR)/clock_tree_$$corner.log; \
 	done
+	set -e -o pipefail; for mode in func shift; do \
+	  python3 scripts/worst_endpoints.py $(RECORD_SIGNOFF_DIR)/timing $$mode SS max; \
+	  python3 scripts/worst_endpoints.py $(RECORD_SIGNOFF_DIR)/timing $$mode FF min; \
+	done | tee $(RECORD_DIR)/worst_endpoints.txt
 
 # ECO on a routed run, as a stage of its own: FLOW_VARIANT's final database
 # and sign-off's extraction of it go in, variant FLOW_VARIANT-eco comes out
