@@ -148,11 +148,8 @@ signoff:
 	  $(MAKE) --no-print-directory -j2 -k signoff-base signoff-quant || status=1; \
 	fi; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  if [ -s $(BUILD)/signoff-$$revision.out ]; then \
-	    echo "$$revision: $$(tail -n 1 $(BUILD)/signoff-$$revision.out)"; \
-	  else \
-	    echo "$$revision: no verdict"; \
-	  fi; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(BUILD)/signoff-$$revision.out 2>/dev/null | tail -n 1); \
+	  echo "$$revision: $${verdict:-no verdict}"; \
 	done; \
 	exit $$status
 
