@@ -14,6 +14,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 
+# ORFS sets the cells kept out in each stage's own script, not in
+# load_design, so the ECO sets them too. Without this, in run r21, the
+# ECO's repair_design buffered a long flush net with an HB1xp67 delay cell
+# 86 um from its load, whose pins then saw 0.364 ns at SS after routing
+# (limit 0.32), where the net had passed before the ECO.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set spef_dir $::env(ECO_SPEF_DIR)
 foreach {corner file} {slow SS.spef fast FF.spef} {
@@ -105,10 +112,7 @@ puts "eco: [llength $clock_drivers] clock drivers over the TT slew limit"
 log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 
 # The platform bars every *xp* cell, the HB delay cells too; hold repair
-# needs them (flow/post_cts.tcl). They are allowed only now: in run r20,
-# with them allowed before repair_design, it buffered a long flush net with
-# an HB1xp67 86 um from its load, whose pins then saw 0.364 ns at SS after
-# routing (limit 0.32), where the net had passed before the ECO.
+# needs them (flow/post_cts.tcl), and only hold repair may use them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 log_cmd repair_timing -hold -hold_margin 5 -verbose
 
