@@ -642,45 +642,53 @@ and signs off both revisions.
 Build and run time
 ------------------
 
-``make signoff`` rebuilds both revisions from a clean checkout. The figures
-below are from run r14, the base revision's clean run (4 h 25 min in all)
-at 8 threads on a 15-core machine with 48 GB, with other work at low
-priority beside it (wall time and peak memory of each step, from ORFS's
-logs and ``/usr/bin/time``):
+``make signoff`` rebuilds and signs off both revisions from a clean
+checkout, at NUM_CORES threads for each flow and ROUTE_CORES threads for
+detailed routing and the ECO. The figures below are the base's steps in
+run r20 (``NUM_CORES=8 ROUTE_CORES=12`` on a 15-core machine with 48 GB;
+wall time and peak memory from ORFS's logs and ``/usr/bin/time``):
 
 ==========================================  ===========  ============
 step                                        wall time    peak memory
 ==========================================  ===========  ============
-synthesis                                   6 min        0.5 GB
-floorplan, grid                             4 min        1.1 GB
-placement                                   21 min       1.8 GB
-clock tree                                  9 min        2.2 GB
-global route                                28 min       3.2 GB
-detailed route                              107 min      26.1 GB
-fill, final report, GDS                     8 min        3.3 GB
-sign-off extraction for the ECO             5 min        2.0 GB
-ECO stage (31 nets routed again)            49 min       28.4 GB
-sign-off, then the project's own checks     27 min       9.0 GB
+synthesis                                   2:44         0.9 GB
+floorplan, grid                             1:26         1.1 GB
+placement                                   8:00         1.8 GB
+clock tree                                  4:00         2.2 GB
+global route                                9:24         3.1 GB
+detailed route (12 threads)                 28:47        26.4 GB
+fill, final report, GDS                     4:33         3.2 GB
+sign-off extraction for the ECO             2:05         2.0 GB
+ECO stage (87 nets routed again, 12 thr.)   16:17        29.2 GB
+ECO's final report and GDS                  4:12         3.2 GB
+sign-off                                    16:53        9.0 GB
+project's own checks (floorplan, scan,      about 4 min  below 2 GB
+reset simulation)
 ==========================================  ===========  ============
 
-Detailed routing is half of the run and the only step that needs more
-than a few GB. Two detailed routes of this design (26 GB, and up to 28 GB
-in the ECO) do not fit in 48 GB together, so ``make signoff`` runs the two
-revisions' flows side by side, each at 8 threads, and lets one detailed
-route run at a time: the route stage and the ECO take one lock
-(``flock`` on ``build/pukeko_agg/.detailed-route.lock``). Each stage keeps a
-stamp of what it read and is redone only when that changes (run r18), so a
-second ``make signoff`` on the same build folder redoes only what changed.
+Detailed routing and the ECO are the only steps that need more than a few
+GB, and two of them do not fit in 48 GB together (run r20 lost the drop's
+ECO to the kernel's memory killer when a second run's detailed route ran
+beside it). ``make signoff`` therefore runs in two phases:
 
-The ECO's detailed route works over the whole die in every early pass,
-about 19 minutes a pass here even for a few dozen nets, and stepping it by
-hand was no faster (run r15). The ECO is kept cheap at its cause instead:
-a round that changes no net skips routing, and the flow closes what the
-ECO used to repair (the register left on a branch net is now handled in
-the clock tree stage, run r16). With both ECOs free of routing, the plan
-for the two revisions is about 6 hours at 8 threads: the two flows reach
-global route together in about 1.2 hours, the base routes until about
-3 hours and the drop until about 5 hours, and both sign-off runs follow.
-An ECO that has to route adds about 50 minutes each. This is longer than
-we would like, and the next saving has to come from the detailed route
-itself, whose first pass found 28,563 violations (run r12).
+1. the base's flow to its ECO beside the drop's flow to global route, each
+   at NUM_CORES threads; global route is a stage of its own, so that only
+   detailed routing waits for the lock;
+2. the base's sign-off (9 GB) beside the drop's detailed route and ECO,
+   and then the drop's sign-off, whose ``[frozen]`` check reads the base's
+   ECO database.
+
+Detailed routing and the ECO take one lock
+(``flock`` on ``build/pukeko_agg/.detailed-route.lock``), so that one runs
+at a time within a build folder; two build folders on one machine do not
+share it, and their runs must not overlap their routing. Each stage keeps
+a stamp of what it read and is redone only when that changes (runs r18
+and r21), so a second ``make signoff`` on the same build folder redoes
+only what changed.
+
+The ECO's detailed route still works over the whole die in every early
+pass, and stepping it by hand was no faster (run r15); at 12 threads an
+ECO that reroutes a few dozen nets takes about 16 minutes in all, and a
+round that changes no net skips routing. The earlier figures of r14
+(detailed route 107 minutes, ECO 49 minutes at 8 threads) were taken with
+other work on the machine.

@@ -109,7 +109,10 @@ foreach driver $clock_drivers {
   log_cmd replace_cell $driver $strongest
 }
 puts "eco: [llength $clock_drivers] clock drivers over the TT slew limit"
-log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# Setup with 15 ps to spare. Nets that the ECO changes are timed here on
+# estimates until they are routed again, and in run r21 the ECO's +5.6 ps
+# came out at -4.3 ps in sign-off (lane 2, flush_total[91]).
+log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
 # The platform bars every *xp* cell, the HB delay cells too; hold repair
 # needs them (flow/post_cts.tcl), and only hold repair may use them.
