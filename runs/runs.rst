@@ -199,3 +199,21 @@ commit.
      - 0 at global route
      - 0 judged, 0 router markers
      - 191.7 x 159.84 um
+   * - :doc:`r20 <r20_clean_both_revisions>`
+     - 933f93c, ``make signoff`` of both revisions from a clean clone
+     - base: GDS, ECO, sign-off (FAIL: data slew at 2 pins after the ECO); drop: ECO killed for memory
+     - +10.1 ps (sign-off, SS)
+     - 0
+     - +5.1 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um
+   * - :doc:`r21 <r21_eco_dont_use>`
+     - c362d09 from a clean clone, then the ECO redone at cdd024e by stage stamps
+     - base: GDS, ECO, sign-off (FAIL: setup -4.3 ps at SS)
+     - -4.3 ps (sign-off, SS)
+     - -0.005 ns
+     - +5.1 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um
