@@ -9,10 +9,10 @@ clock. It is L-shaped: the north-east corner is left to the decompressor,
 and the record pins sit on the two inner edges of that corner so that the
 decompressor's outputs reach them directly.
 
-Two revisions ship. The base revision is signed off in run r13, whose
-database is flow variant ``r12-eco`` and which ``make signoff`` builds as
-variant ``base-eco``. The final RTL drop adds quantize on flush (variant
-``quant-eco``). Both have the same outline, pins, pin order, macro placement
+Two revisions ship. The base revision is signed off in run r22, one
+``make signoff`` from a clean checkout, as flow variant ``base-eco``. The
+final RTL drop adds quantize on flush (variant ``quant-eco``; its status is
+in the README). Both have the same outline, pins, pin order, macro placement
 and supply straps, so one integration serves both. What the ports do is
 specified in ``doc/interface.rst``, and this document covers how to place,
 connect and time the block.
@@ -92,7 +92,7 @@ The block has no other supply pins, so the chip's grid must connect to
 these straps. The block's own grid goes down through M7, M6 and M5 straps to
 the M1 and M2 rails, and each macro's M4 rails have M5 straps of their own.
 
-The limit on static IR drop is 3% of the supply on each rail. Run r13 signed
+The limit on static IR drop is 3% of the supply on each rail. Run r22 signed
 the block off at 1.56% (10.9 mV) on VDD and 1.10% (7.7 mV) on VSS, at 0.7 V,
 with the power of the workload run (84.6 mW at TT) and every M9 strap fed
 over its whole length as an ideal source. That power has 5.4 mW in each
@@ -110,8 +110,8 @@ Clock and reset
 800 MHz clock (1.25 ns, 35 ps setup and 8 ps hold uncertainty). For scan
 shift the chip's test clock controller drives the same port at 100 MHz, and
 the chip selects between the two ahead of the block. The block's tree
-starts at the pin, and the mean clock arrival at its registers was 323.7 ps
-at SS, 234.4 ps at TT and 186.3 ps at FF in r13.
+starts at the pin, and the mean clock arrival at its registers was 307.4 ps
+at SS, 222.8 ps at TT and 176.7 ps at FF in r22.
 
 Every port budget is measured against that mean arrival, not against the
 pin. The budgets below hold when the chip clocks the registers on the other
@@ -133,7 +133,7 @@ ports                            direction  budget (func)
 
 Every input goes straight into a register and every output comes straight
 from one. The port skew, the spread of clock arrival at the port registers,
-was 32.0 ps in r13. Hold at FF closed with +2.3 ps inside the block (r13),
+was 40.1 ps in r22. Hold at FF closed with +5.0 ps inside the block (r22),
 so flat timing of the chip can show hold misses inside the block that the
 block's own run did not.
 
@@ -161,7 +161,7 @@ shift      ``shift.sdc``   scan_clk, 100 MHz   ``scan_en`` = 1, ``rst_n`` = 1
 Capture runs on ``core_clk`` and is timed by ``func``. With ``scan_en``
 high, every flip-flop shifts along one of eight chains from ``scan_in[k]``
 to ``scan_out[k]``, and the lane clock gates pass the clock. Each chain has
-1,053 flip-flops (r13), and every stage inverts, because the scan flip-flop
+1,053 flip-flops (r22), and every stage inverts, because the scan flip-flop
 has only an inverted output. A pattern shifted in therefore appears at
 ``scan_out[k]`` 1,053 shift cycles later, complemented. The first stage of
 the reset synchronizer is the only flip-flop on no chain. ``scan_en`` must
@@ -193,7 +193,7 @@ quantize (final RTL drop)").
 
 A flush result is transferred at most 16 rising edges after its record,
 with ``res_ready`` held high and no other records in the way. The base takes
-13 (r13). The result FIFO has 16 entries, and the block holds one credit per
+13 (r22). The result FIFO has 16 entries, and the block holds one credit per
 entry: a flush, or a record for a group out of range, takes a credit when it
 issues and returns it when its result is transferred. With ``res_ready``
 high the loop from issue to the reuse of a returned credit is 13 cycles in
@@ -244,7 +244,7 @@ top's tree is propagated, the checks count the block's own tree.
 ``scan_en`` has no arcs, because ``func`` holds it at 0. VDD and VSS appear
 as plain pins.
 
-Some arcs of the r13 views follow. The first rows were read back with the
+Some arcs of the r22 views (``make handoff`` on r22's base) follow. The first rows were read back with the
 clock propagated to the block's pin and a 5 fF load
 (``logs/timing_views.txt``), and the last two are the clock tree path arcs
 of ``core_clk``, the smaller and the larger of rise and fall:
@@ -252,16 +252,16 @@ of ``core_clk``, the smaller and the larger of rise and fall:
 ==================  ===============  =========  =========  =========
 port                arc              SS (ps)    TT (ps)    FF (ps)
 ==================  ===============  =========  =========  =========
-``res_valid``       clock-to-output      477.6      359.7      293.1
-``res_data[0]``     clock-to-output      415.8      310.2      250.3
-``in0_ready``       clock-to-output      403.7      299.0      239.7
-``in0_data[0]``     setup                  8.2      -19.9      -32.5
-``in0_data[0]``     hold                  95.1       87.9       82.2
-``in1_data[0]``     setup                 -8.0      -34.8      -45.0
-``in1_data[0]``     hold                 108.3       98.1       90.8
-``res_ready``       setup                185.5      136.2      114.7
-``core_clk``        clock tree, min      187.9      148.8      126.3
-``core_clk``        clock tree, max      335.0      264.7      222.9
+``res_valid``       clock-to-output      471.2      353.8      287.3
+``res_data[0]``     clock-to-output      406.7      301.9      242.2
+``in0_ready``       clock-to-output      397.2      292.9      233.8
+``in0_data[0]``     setup                 18.3      -11.1      -24.3
+``in0_data[0]``     hold                  85.4       79.3       74.1
+``in1_data[0]``     setup                  2.3      -25.8      -36.8
+``in1_data[0]``     hold                  98.3       89.6       83.2
+``res_ready``       setup                197.0      143.9      123.4
+``core_clk``        clock tree, min      208.8      162.2      134.4
+``core_clk``        clock tree, max      329.7      259.4      217.5
 ==================  ===============  =========  =========  =========
 
 The SPEF files name the nets as the netlist does, with ``|`` as the

@@ -4,16 +4,16 @@ pukeko_agg,bench_flush_latency_cycles,13
 pukeko_agg,bench_hot_per_kcycle,500
 pukeko_agg,bench_split_per_kcycle,2000
 pukeko_agg,bench_uniform_per_kcycle,1653
-pukeko_agg,cell_area_um2,9490.84
+pukeko_agg,cell_area_um2,9491.27
 pukeko_agg,core_area_um2,29886.7
 pukeko_agg,die_area_um2,30641.3
 pukeko_agg,excepted_endpoints,2
 pukeko_agg,exceptions,5
-pukeko_agg,hold_slack_ns,0.002273
+pukeko_agg,hold_slack_ns,0.005037
 pukeko_agg,max_delays_ns,1.25
 pukeko_agg,period_ns,1.25
-pukeko_agg,power_mw,84.6089
-pukeko_agg,setup_slack_ns,0.01008
+pukeko_agg,power_mw,84.6205
+pukeko_agg,setup_slack_ns,0.01368
 pukeko_agg,synth_cells,70166
 pukeko_agg,timed_endpoints,35723
-pukeko_agg,wire_length_um,520461
+pukeko_agg,wire_length_um,520706
