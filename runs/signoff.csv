@@ -17,3 +17,23 @@ pukeko_agg,setup_slack_ns,0.01368
 pukeko_agg,synth_cells,70166
 pukeko_agg,timed_endpoints,35723
 pukeko_agg,wire_length_um,520706
+pukeko_agg_quant,bench_cycles,16152
+pukeko_agg_quant,bench_flush_latency_cycles,14
+pukeko_agg_quant,bench_hot_per_kcycle,500
+pukeko_agg_quant,bench_split_per_kcycle,2000
+pukeko_agg_quant,bench_uniform_per_kcycle,1653
+pukeko_agg_quant,cell_area_um2,9634.03
+pukeko_agg_quant,cells_over_base_pct,1.58624
+pukeko_agg_quant,core_area_um2,29886.7
+pukeko_agg_quant,die_area_um2,30641.3
+pukeko_agg_quant,excepted_endpoints,2
+pukeko_agg_quant,exceptions,5
+pukeko_agg_quant,hold_slack_ns,0.005345
+pukeko_agg_quant,l_core_utilisation_pct,53.5738
+pukeko_agg_quant,max_delays_ns,1.25
+pukeko_agg_quant,period_ns,1.25
+pukeko_agg_quant,power_mw,85.1283
+pukeko_agg_quant,setup_slack_ns,0.012742
+pukeko_agg_quant,synth_cells,71279
+pukeko_agg_quant,timed_endpoints,37379
+pukeko_agg_quant,wire_length_um,516679
