@@ -666,6 +666,9 @@ project's own checks (floorplan, scan,      about 4 min  below 2 GB
 reset simulation)
 ==========================================  ===========  ============
 
+The whole of run r22, both revisions with both ECOs and sign-offs, took
+3 h 10 min at these thread counts.
+
 Detailed routing and the ECO are the only steps that need more than a few
 GB, and two of them do not fit in 48 GB together (run r20 lost the drop's
 ECO to the kernel's memory killer when a second run's detailed route ran

@@ -154,7 +154,81 @@ ECO (173 nets routed again, 12 threads)        16:50        29.3 GB
 sign-off                                       17:34        9.0 GB
 =============================================  ===========  ============
 
-Drop
-----
+Drop: every check passes; the verdict failed on stale pending rows
+--------------------------------------------------------------------
 
-(The drop's part of the run is recorded below when it ends.)
+The drop's flow ran to global route beside the base's, and its detailed
+route, ECO and sign-off after the base's ECO. Before the ECO, sign-off's
+extraction gave what r19 and r20 found: setup -11.9 ps at SS and one lane
+register clock pin at 61.8 ps at TT. The ECO (17:22 at 12 threads, 29.3
+GB): ``scripts/clock_sink_slew.tcl`` listed that one sink of 8,863 over
+57 ps and the ECO resized its leaf buffer from BUFx12 to BUFx24;
+``repair_design`` buffered 1 net; setup repair resized 12 cells and swapped
+pins on 3 for +15.7 ps on its own timing; hold repair added 3 delay cells;
+57 nets were routed again.
+
+Sign-off (``signoff run signoff/pukeko_agg_quant.toml -j 8 --record``, with
+``-D base=`` the base's ECO database for ``[frozen]``) passed every check,
+``frozen`` and ``rebuilt`` included, but ended::
+
+  FAIL  slack        36 of 37 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row pukeko_agg_quant:slack:setup/func/SS: remove the row
+  FAIL  clocks       10 of 12 items passed
+        fail pending/slew/func/TT: nothing fails under the pending row pukeko_agg_quant:clocks:slew/func/TT: remove the row
+        fail pending/slew/shift/TT: nothing fails under the pending row pukeko_agg_quant:clocks:slew/shift/TT: remove the row
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row pukeko_agg_quant:record: remove the row
+  SIGNOFF FAIL pukeko_agg_quant (not signed off): 27 passed; failed: slack, clocks, record; not applicable: lock, antenna, levels, faults
+
+The four rows of ``signoff/pending`` listed r19's misses (setup, the clock
+pin's slew in both modes, and no recorded figures); this run closed all of
+them, and sign-off fails a pending row under which nothing fails.
+Commit b59d6f7 empties ``signoff/pending``. The project's own checks
+passed on the drop's database::
+
+  check_floorplan: all rules passed   (utilization 53.6% of the L core, SLVT 24.9%)
+  scan shift: PASS, 8 chains, 8838 flip-flops, 97 s
+  XCHECK PASS (the drop's RTL and generic-gate netlist)
+
+``make signoff`` printed::
+
+  base: SIGNOFF PASS pukeko_agg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+  quant: SIGNOFF FAIL pukeko_agg_quant (not signed off): 27 passed; failed: slack, clocks, record; not applicable: lock, antenna, levels, faults
+
+and took 3 h 10 min in all (16:26 to 19:36, ``/usr/bin/time``).
+
+Sign-off of the drop again, on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the same clone, pulled to bf5c4ed (pending rows removed, this run's
+``runs/signoff.csv``), ``make signoff-quant NUM_CORES=8`` found every
+stage current by its stamp and ran sign-off and the own checks alone::
+
+  SIGNOFF PASS pukeko_agg_quant: 30 passed; not applicable: lock, antenna, levels, faults
+  check_floorplan: all rules passed
+  scan shift: PASS, 8 chains, 8838 flip-flops, 77 s
+  XCHECK PASS
+
+=============================================  ==================================================
+figure (sign-off's report, drop)               r22
+=============================================  ==================================================
+setup WNS at SS, func; shift                   +12.7 ps; +4.66 ns
+hold WNS at FF, func and shift                 +5.3 ps
+clock slew (TT), skew, port skew               37.8 ps; clock skew 67.6 ps; port skew 31.5 ps
+data slew, worst                               0.2814 ns at SS (limit 0.32)
+static IR drop                                 1.56% VDD (11.0 mV), 1.10% VSS (7.7 mV)
+power, workload run at TT                      85.1 mW, macros 64.9 mW (estimate)
+cells                                          71,279 after synthesis (+1.6% over the base)
+flush latency (384-flush burst, quantize on)   14 cycles
+mutants, all and control                       90%, 95%; coverage 100% of lines and branches
+=============================================  ==================================================
+
+Release bars, from the project's checkout on this run's databases
+(``signoff run ... --release -j 8``; lock and record compared)::
+
+  SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS pukeko_agg_quant: 31 passed; not applicable: antenna, levels, faults
+
+Not done in this run: a ``make signoff`` whose printed verdict for the
+drop is PASS (it needs a clean run of b59d6f7 or later), and the drop's
+hand-off views.

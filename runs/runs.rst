@@ -217,3 +217,12 @@ commit.
      - 0 at global route
      - 0 judged, 0 router markers
      - 191.7 x 159.84 um
+   * - :doc:`r22 <r22_clean_signoff>`
+     - cdd024e from a clean clone, d8a6786 before its ECOs, ``make signoff`` of both revisions
+     - base: GDS, ECO, SIGNOFF PASS; drop: GDS, ECO, every check passed, verdict FAIL on 4 stale pending rows; PASS on the same build after they were removed
+     - +13.7 ps (sign-off, SS)
+     - 0
+     - +5.0 ps (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 53.0%
