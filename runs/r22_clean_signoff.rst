@@ -33,7 +33,7 @@ routed again. Sign-off of the ECO's database (``signoff run
 signoff/pukeko_agg.toml -j 8 --record``)::
 
   signoff 1.6d: pukeko_agg (block, asap7)
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked limits folder beside the clone)
   N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules
   PASS  rebuilt, placement, size, grid, structure, design, equiv, macros,
