@@ -9,10 +9,10 @@ clock. It is L-shaped: the north-east corner is left to the decompressor,
 and the record pins sit on the two inner edges of that corner so that the
 decompressor's outputs reach them directly.
 
-Two revisions ship. The base revision is signed off in run r22, one
-``make signoff`` from a clean checkout, as flow variant ``base-eco``. The
-final RTL drop adds quantize on flush (variant ``quant-eco``; its status is
-in the README). Both have the same outline, pins, pin order, macro placement
+Two revisions ship, release 1.0 of both: the base revision (flow variant
+``base-eco``) and the final RTL drop, which adds quantize on flush (variant
+``quant-eco``). Both are signed off in run r23, one ``make signoff`` from a
+clean checkout. Both have the same outline, pins, pin order, macro placement
 and supply straps, so one integration serves both. What the ports do is
 specified in ``doc/interface.rst``, and this document covers how to place,
 connect and time the block.
@@ -92,9 +92,10 @@ The block has no other supply pins, so the chip's grid must connect to
 these straps. The block's own grid goes down through M7, M6 and M5 straps to
 the M1 and M2 rails, and each macro's M4 rails have M5 straps of their own.
 
-The limit on static IR drop is 3% of the supply on each rail. Run r22 signed
-the block off at 1.56% (10.9 mV) on VDD and 1.10% (7.7 mV) on VSS, at 0.7 V,
-with the power of the workload run (84.6 mW at TT) and every M9 strap fed
+The limit on static IR drop is 3% of the supply on each rail. Run r23 signed
+the base off at 1.56% (10.9 mV) on VDD and 1.10% (7.7 mV) on VSS, at 0.7 V,
+and the drop at 1.56% (11.0 mV) and 1.10% (7.7 mV),
+with the power of the workload run (84.6 and 85.1 mW at TT) and every M9 strap fed
 over its whole length as an ideal source. That power has 5.4 mW in each
 macro, more than the 2.5 mW that the specification sets for the analysis. In the chip
 the drop of the chip's grid down to these straps comes on top, because the
@@ -111,7 +112,8 @@ Clock and reset
 shift the chip's test clock controller drives the same port at 100 MHz, and
 the chip selects between the two ahead of the block. The block's tree
 starts at the pin, and the mean clock arrival at its registers was 307.4 ps
-at SS, 222.8 ps at TT and 176.7 ps at FF in r22.
+at SS, 222.8 ps at TT and 176.7 ps at FF in the base, and 313.7, 226.2 and
+179.3 ps in the drop (r23).
 
 Every port budget is measured against that mean arrival, not against the
 pin. The budgets below hold when the chip clocks the registers on the other
@@ -133,7 +135,8 @@ ports                            direction  budget (func)
 
 Every input goes straight into a register and every output comes straight
 from one. The port skew, the spread of clock arrival at the port registers,
-was 40.1 ps in r22. Hold at FF closed with +5.0 ps inside the block (r22),
+was 40.1 ps in the base and 31.5 ps in the drop (r23). Hold at FF closed
+with +5.0 ps and +5.3 ps inside the block (r23),
 so flat timing of the chip can show hold misses inside the block that the
 block's own run did not.
 
@@ -161,9 +164,10 @@ shift      ``shift.sdc``   scan_clk, 100 MHz   ``scan_en`` = 1, ``rst_n`` = 1
 Capture runs on ``core_clk`` and is timed by ``func``. With ``scan_en``
 high, every flip-flop shifts along one of eight chains from ``scan_in[k]``
 to ``scan_out[k]``, and the lane clock gates pass the clock. Each chain has
-1,053 flip-flops (r22), and every stage inverts, because the scan flip-flop
-has only an inverted output. A pattern shifted in therefore appears at
-``scan_out[k]`` 1,053 shift cycles later, complemented. The first stage of
+1,053 flip-flops in the base, and 1,104 or 1,105 in the drop (r23), and
+every stage inverts, because the scan flip-flop has only an inverted
+output. A pattern shifted in therefore appears at ``scan_out[k]`` one
+chain length of shift cycles later, complemented. The first stage of
 the reset synchronizer is the only flip-flop on no chain. ``scan_en`` must
 change only while the clock is stopped between modes, and it must be 0 in
 functional operation.
@@ -193,7 +197,7 @@ quantize (final RTL drop)").
 
 A flush result is transferred at most 16 rising edges after its record,
 with ``res_ready`` held high and no other records in the way. The base takes
-13 (r22). The result FIFO has 16 entries, and the block holds one credit per
+13 and the drop 14 (r23). The result FIFO has 16 entries, and the block holds one credit per
 entry: a flush, or a record for a group out of range, takes a credit when it
 issues and returns it when its result is transferred. With ``res_ready``
 high the loop from issue to the reuse of a returned credit is 13 cycles in
@@ -244,7 +248,7 @@ top's tree is propagated, the checks count the block's own tree.
 ``scan_en`` has no arcs, because ``func`` holds it at 0. VDD and VSS appear
 as plain pins.
 
-Some arcs of the r22 views (``make handoff`` on r22's base) follow. The first rows were read back with the
+Some arcs of the views of run r23 (``make handoff`` on r23's databases) follow, the base's first (the same as r22's) and then the drop's. The first rows were read back with the
 clock propagated to the block's pin and a 5 fF load
 (``logs/timing_views.txt``), and the last two are the clock tree path arcs
 of ``core_clk``, the smaller and the larger of rise and fall:
@@ -262,6 +266,23 @@ port                arc              SS (ps)    TT (ps)    FF (ps)
 ``res_ready``       setup                197.0      143.9      123.4
 ``core_clk``        clock tree, min      208.8      162.2      134.4
 ``core_clk``        clock tree, max      329.7      259.4      217.5
+==================  ===============  =========  =========  =========
+
+The drop's views (``make handoff REVISION=quant-eco FLOW_VARIANT=quant``):
+
+==================  ===============  =========  =========  =========
+port                arc              SS (ps)    TT (ps)    FF (ps)
+==================  ===============  =========  =========  =========
+``res_valid``       clock-to-output      489.0      362.9      289.9
+``res_data[0]``     clock-to-output      412.0      304.8      243.5
+``in0_ready``       clock-to-output      414.2      304.2      241.1
+``in0_data[0]``     setup                 23.8      -12.5      -26.7
+``in0_data[0]``     hold                 114.1      101.4       93.7
+``in1_data[0]``     setup                 41.7       -1.4      -18.9
+``in1_data[0]``     hold                 104.7       93.1       85.6
+``res_ready``       setup                173.7      129.3      113.5
+``core_clk``        clock tree, min      208.7      162.7      135.8
+``core_clk``        clock tree, max      309.1      243.9      206.0
 ==================  ===============  =========  =========  =========
 
 The SPEF files name the nets as the netlist does, with ``|`` as the
@@ -287,5 +308,6 @@ What was not checked
 * The IR-drop figure covers the block alone, fed at its M9 straps, and the
   chip's grid has not been analysed with it.
 * Flat timing of the block within the chip has not been run.
-* The drop's views wait for its sign-off, and the pin order and the abstract
-  LEF of the drop are held to the base's by that sign-off.
+* The two revisions' timing views differ by up to about 60 ps on the port
+  arcs; a chip that changes from the base to the drop needs its top timing
+  run again with the drop's views.

@@ -644,30 +644,33 @@ Build and run time
 
 ``make signoff`` rebuilds and signs off both revisions from a clean
 checkout, at NUM_CORES threads for each flow and ROUTE_CORES threads for
-detailed routing and the ECO. The figures below are the base's steps in
-run r20 (``NUM_CORES=8 ROUTE_CORES=12`` on a 15-core machine with 48 GB;
-wall time and peak memory from ORFS's logs and ``/usr/bin/time``):
+detailed routing and the ECO. The figures below are the base's and the
+drop's steps in run r23 (``NUM_CORES=8 ROUTE_CORES=12`` on an otherwise
+idle 15-core machine with 48 GB; wall time and peak memory from ORFS's logs
+and ``/usr/bin/time``, GB being a million of its kilobytes). The two revisions share the machine in both
+phases, so each step is slower than it would be alone:
 
-==========================================  ===========  ============
-step                                        wall time    peak memory
-==========================================  ===========  ============
-synthesis                                   2:44         0.9 GB
-floorplan, grid                             1:26         1.1 GB
-placement                                   8:00         1.8 GB
-clock tree                                  4:00         2.2 GB
-global route                                9:24         3.1 GB
-detailed route (12 threads)                 28:47        26.4 GB
-fill, final report, GDS                     4:33         3.2 GB
-sign-off extraction for the ECO             2:05         2.0 GB
-ECO stage (87 nets routed again, 12 thr.)   16:17        29.2 GB
-ECO's final report and GDS                  4:12         3.2 GB
-sign-off                                    16:53        9.0 GB
-project's own checks (floorplan, scan,      about 4 min  below 2 GB
-reset simulation)
-==========================================  ===========  ============
+==========================================  ================  ================
+step                                        base              drop
+==========================================  ================  ================
+synthesis                                   3:09, 0.9 GB      3:06, 0.9 GB
+floorplan, grid                             1:46, 1.1 GB      1:38, 1.1 GB
+placement                                   9:08, 1.8 GB      8:54, 1.8 GB
+clock tree                                  4:10, 2.2 GB      4:19, 2.2 GB
+global route                                12:20, 3.1 GB     9:48, 3.1 GB
+detailed route (12 threads)                 30:19, 27.2 GB    38:40, 27.1 GB
+fill, final report, GDS                     4:51, 3.2 GB      4:46, 3.2 GB
+sign-off extraction for the ECO             2:18, 2.0 GB      2:11, 2.0 GB
+ECO stage (12 threads)                      19:20, 29.2 GB    15:51, 29.7 GB
+ECO's final report and GDS                  4:50, 3.2 GB      4:32, 3.2 GB
+sign-off                                    18:20, 9.0 GB     14:24, 10.6 GB
+project's own checks (floorplan, scan,      about 4 min,      about 3 min,
+reset simulation)                           below 2 GB        below 2 GB
+==========================================  ================  ================
 
-The whole of run r22, both revisions with both ECOs and sign-offs, took
-3 h 10 min at these thread counts.
+The whole of run r23, both revisions with both ECOs and sign-offs, took
+2 h 58 min at these thread counts (run r22: 3 h 10 min with other work
+on the machine).
 
 Detailed routing and the ECO are the only steps that need more than a few
 GB, and two of them do not fit in 48 GB together (run r20 lost the drop's
@@ -691,7 +694,9 @@ only what changed.
 
 The ECO's detailed route still works over the whole die in every early
 pass, and stepping it by hand was no faster (run r15); at 12 threads an
-ECO that reroutes a few dozen nets takes about 16 minutes in all, and a
-round that changes no net skips routing. The earlier figures of r14
+ECO that reroutes 57 to 173 nets takes 16 to 19 minutes in all (run r23:
+of the base's 16:33 of detailed routing, pin access took 2:06 and the two
+passes over the whole die 11:45), and a round that changes no net skips
+routing. The earlier figures of r14
 (detailed route 107 minutes, ECO 49 minutes at 8 threads) were taken with
 other work on the machine.

@@ -226,3 +226,12 @@ commit.
      - 0 at global route
      - 0 judged, 0 router markers
      - 191.7 x 159.84 um, 53.0%
+   * - :doc:`r23 <r23_release_signoff>`
+     - e55a1ba from a clean clone, ``make signoff`` of both revisions (release 1.0)
+     - base: GDS, ECO, SIGNOFF PASS; drop: GDS, ECO, SIGNOFF PASS; hand-off views of both; release bars of both
+     - +13.7 ps base, +12.7 ps drop (sign-off, SS)
+     - 0
+     - +5.0 ps base, +5.3 ps drop (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 53.0% base, 53.6% drop

@@ -13,63 +13,57 @@ own floorplan, power grid, scan and repair hooks. Two revisions ship in the
 same outline: the base, and the final RTL drop, which adds quantize on
 flush (a per-query target exponent and an invalid flag).
 
-![final layout of the base revision, run r22, cells coloured by unit](runs/img/r22_units.png)
+![final layout of the base revision, runs r22 and r23 (the same picture), cells coloured by unit](runs/img/r22_units.png)
 
 Cells by unit: lane 0 blue, lane 1 orange, lane 2 green, ingress 0 red,
 ingress 1 pink, dispatch olive, flush purple, egress and result FIFO cyan,
 clock tree and repair buffers white; macros grey, the notch hatched
-(`make record-figures`, `scripts/layout_picture.tcl`).
+(`make record-figures`, `scripts/layout_picture.tcl`). Run r23 made the
+same file as run r22 (equal MD5).
 
 ## Status
 
-Figures are from run r22 (`runs/r22_clean_signoff.rst`): one
-`make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_ARGS=--record` from a
-fresh clone with an empty `build/`, nothing copied in by hand. The clone
-was of commit cdd024e and took commit d8a6786 before its ECO stages (the
-only file that changed, `flow/eco.tcl`, is read by no earlier stage);
-`runs/signoff.csv` is that run's `--record`. Every commit after d8a6786
-changes documents, reporting targets and `signoff/pending` only, and `make flow-status` at
-the last commit finds every stage of both revisions of r22's build
-current.
+**Release 1.0 is commit e55a1ba.** One `make signoff NUM_CORES=8
+ROUTE_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of that commit,
+with an empty `build/` and nothing copied in by hand (run r23,
+`runs/r23_release_signoff.rst`, 2 h 58 min), printed:
 
-**Base revision: signed off in run r22.** Sign-off of its ECO database
-ended:
+    base: SIGNOFF PASS pukeko_agg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    quant: SIGNOFF PASS pukeko_agg_quant: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-    SIGNOFF PASS pukeko_agg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+and the project's own checks passed on both final databases (floorplan
+and scan rules against `signoff/reference/`, scan shift simulation of the
+8 chains, four-state reset simulation). Run r23 repeats run r22 exactly:
+the same repairs and counts, and `--record` wrote the same figures, so
+`runs/signoff.csv` (r22's and r23's record of both revisions) did not
+change. Commits after e55a1ba add run records and documents only; no
+stage of the flow, sign-off or the own checks reads them.
 
-and the project's own checks on the same database passed (floorplan and
-scan rules against `signoff/reference/`, scan shift simulation of the 8
-chains, four-state reset simulation).
+**Base revision: signed off in run r23** (flow variant `base-eco`).
 
-**Drop (quantize on flush): signed off on r22's database.** Its RTL,
-model, cases and testbench are patches under `eco/quant/` that `make`
-applies to a copy in `build/quant/src`; it is built as flow variant
-`quant` in the base's outline, pins, macro places and straps. In r22 every
-check of the drop passed, `[frozen]` against the base's database included,
-but its verdict was `SIGNOFF FAIL` on four stale rows of `signoff/pending`
-(r19's misses, which r22 closed: sign-off fails a pending row under which
-nothing fails). With the rows removed (b59d6f7), `make signoff-quant` on
-r22's unchanged build (every stage current by its stamp) ended:
+**Drop (quantize on flush): signed off in run r23** (flow variant
+`quant-eco`). Its RTL, model, cases and testbench are patches under
+`eco/quant/` that `make` applies to a copy in `build/quant/src`; it is
+built in the base's outline, pins, macro places and straps, and
+`[frozen]` against the base's database and `[[rebuilt]]` against the
+committed abstract LEF pass.
 
-    SIGNOFF PASS pukeko_agg_quant: 30 passed; not applicable: lock, antenna, levels, faults
+![final layout of the drop, run r23, cells coloured by unit](runs/img/r23_quant_units.png)
 
-with the project's own checks passing. So the drop's pass rests on r22's
-build and a second sign-off, not on the verdict that `make signoff`
-printed; a clean `make signoff` of the current commit, which would print
-both passes at once, has not been run.
+The drop's final layout (run r23), coloured as the base's above.
 
-**Release bars:** `signoff run --release` passed on both configurations
-from this checkout on r22's
-databases (lock and record checks included):
+**Release bars:** `signoff run --release` on both configurations, from
+this checkout on run r23's databases (lock and record compared):
 
     SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS pukeko_agg_quant: 31 passed; not applicable: antenna, levels, faults
 
-Release 1.0 is not declared: its last condition, one `make signoff` from a
-clean checkout of the release commit reproducing both verdicts, is open
-(r22 printed the drop's verdict as FAIL for the pending rows above).
+**Hand-off views:** `make handoff` wrote every view of both revisions
+from run r23's databases (GDS, database, abstract LEF, Liberty at SS, TT
+and FF, netlists, SPEF per corner, SDC per mode, pin order);
+`doc/integration.rst` describes them and gives arcs of both.
 
-| target (specification) | base (r22) | drop (r22) | source |
+| target (specification) | base (r23) | drop (r23) | source |
 |---|---|---|---|
 | split lanes: 2 records per cycle | 2000 per 1,000 cycles | 2000 | bench |
 | hot group: 1 record per 2 cycles | 500 per 1,000 cycles | 500 | bench |
@@ -86,7 +80,7 @@ clean checkout of the release commit reproducing both verdicts, is open
 | shift at 100 MHz | setup +4.66 ns, hold +5.0 ps | setup +4.66 ns, hold +5.3 ps | slack |
 | clock slew at most 60 ps | 40.1 ps | 37.8 ps | clocks |
 | port skew at most 62.5 ps | 40.1 ps (clock skew 74.6 ps) | 31.5 ps (clock skew 67.6 ps) | clocks |
-| slew at most 320 ps | 281.7 ps | 281.4 ps | electrical |
+| slew at most 320 ps | 305.3 ps at FF (281.7 ps at SS) | 289.3 ps at FF (281.4 ps at SS) | electrical |
 | static IR drop 3% per rail, each macro at 2.5 mW | 1.56% (10.9 mV); the analysis took 5.4 mW a macro | 1.56% (11.0 mV) | ir |
 | power, workload run | 84.6 mW at TT (macros 64.9 mW, an estimate on the typical-only macro view) | 85.1 mW (macros 64.9 mW) | power |
 | routing, antennas, DRC, LVS (metal trace) | clean; 0 judged DRC markers | clean; 0 judged DRC markers | routing, drc, lvs |
@@ -95,6 +89,9 @@ clean checkout of the release commit reproducing both verdicts, is open
 | no unknown control output after reset | pass, RTL and generic-gate netlist | pass, the drop's RTL and netlist | `make xcheck` |
 | outline, pins, macros and grid as frozen | as the references (`signoff/reference/`) | `[frozen]` against the base and `[[rebuilt]]` pass; as the references | own check, frozen, rebuilt |
 | die area at most 30,650 um2 (locked goal) | 30,641 um2 | 30,641 um2 | goals |
+
+Every figure in the table is sign-off's or the own checks' from run r23
+(the same as run r22's) unless the row names another run.
 
 What is closed: the specification of both revisions (`doc/plan.rst`,
 `doc/interface.rst`), the review table with Q1 to Q4
@@ -105,32 +102,30 @@ for both modes, the flow from synthesis to GDS with the L-shaped
 floorplan, macro placement, power grid, scan chains, clock and hold hooks
 and the routed-database ECO stage, stages that restart by the content of
 what they read (runs r18, r21), the committed references of the frozen
-outline with their generators and checks, the base's sign-off in one
-clean `make signoff` (r22), the drop's sign-off on r22's database, the
-release bars of both configurations, the hand-off views of the base
-(`make handoff` on r22's database: GDS, database, abstract LEF, Liberty
-at SS, TT and FF, netlists, SPEF per corner, SDC per mode, pin order) and
-the integration notes (`doc/integration.rst`).
+outline with their generators and checks, both revisions signed off in
+one clean `make signoff` (r23), the release bars of both configurations,
+the hand-off views of both revisions (r23) and the integration notes
+(`doc/integration.rst`).
 
 What is open:
-- Release 1.0: one clean `make signoff` of the current commit printing
-  both passes (about 3.2 hours), then the release commit.
-- The drop's hand-off views: `make handoff REVISION=quant-eco` has not
-  been run on r22's database (the base's were, and `doc/integration.rst`
-  gives their arcs).
-- The ECO's detailed route still works over the whole die in each early
-  pass; a small ECO takes about 16 minutes at 12 threads (r20, r22), not
-  the few minutes aimed at. Two `make signoff` runs on one machine must not
-  overlap their detailed routes: the lock holds within one build folder
-  only (r20 lost the drop's ECO to the memory killer that way).
+- The ECO's detailed route still works over the whole die in its first
+  two passes; an ECO that reroutes a few dozen to 173 nets takes 16 to 19
+  minutes at 12 threads (r23: 16:33 of detailed routing for 173 nets, of
+  which 11:45 in the two whole-die passes), not the few minutes aimed at.
+  Two `make signoff` runs on one machine must not overlap their detailed
+  routes: the lock holds within one build folder only (r20 lost the drop's
+  ECO to the memory killer that way).
 - The mutants count has no margin of its own: 27 of 30 needs the prover to
   show at least one of two redundant mutants (`!sweep_active` in
   `sweep_done`, `!current.empty` in `total_moves_right`) equivalent within
   its 20 s of CPU. CI runs the function checks before placement with cores
   of their own for that reason (r18). The other survivors change no output
   by our reasoning (`tb/README.rst`).
-- CI took 16 minutes on a clean clone of 181c488 at low priority beside a
-  detailed route, 21 minutes when last landed.
+- CI took 14 minutes on a clean clone of e55a1ba at low priority beside
+  the start of run r23 (`.ci/run` with 4 threads).
+- Flat timing of the block within a chip has not been run, and the timing
+  views are estimates (`doc/integration.rst`, "What was not checked").
+- Runs r14 to r19 name commits that never landed (`runs/runs.rst`).
 
 The design is flat with one sign-off level, so no flat-timing script is
 needed.
@@ -149,7 +144,7 @@ and `scripts/write_abstract_lef.tcl` from the signed-off base:
 | die (bounding box) | 191.7 x 159.84 um, 30,641 um2 |
 | notch (north-east, kept out) | 76.68 x 71.82 um, from x = 115.02 and y = 88.02 um |
 | L-shaped core | 24,539 um2 |
-| utilization at freeze | 51.1% after placement (r08, same placement as r11 and r12), 52.6% in the final database (r11); 53.0% in r22 |
+| utilization at freeze | 51.1% after placement (r08, same placement as r11 and r12), 52.6% in the final database (r11); 53.0% in r22 and r23 |
 | pins | placed by `flow/floorplan.tcl`: `in0_*` notch west edge (M4), `in1_*` notch south edge (M5), `res_*` west edge (M4), clock, reset and scan south edge (M5) |
 
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -184,7 +179,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make flow-status FLOW_VARIANT=V` | which stages of variant V are current, without running any |
 | `make check-floorplan`, `make early` | the floorplan rules and the early sign-off on the placed database |
 | `make xcheck` | the four-state reset simulation in Icarus |
-| `make signoff` | both revisions from scratch in two phases: the base's flow and ECO beside the drop's flow to global route, then the base's sign-off beside the drop's detailed route, ECO and sign-off; detailed routes one at a time at `ROUTE_CORES` threads; each sign-off followed by the floorplan rules, scan shift and reset simulations; prints each verdict (`SIGNOFF_ARGS=--record` records them). Run r22 took about 3.3 hours at `NUM_CORES=8 ROUTE_CORES=12` |
+| `make signoff` | both revisions from scratch in two phases: the base's flow and ECO beside the drop's flow to global route, then the base's sign-off beside the drop's detailed route, ECO and sign-off; detailed routes one at a time at `ROUTE_CORES` threads; each sign-off followed by the floorplan rules, scan shift and reset simulations; prints each verdict (`SIGNOFF_ARGS=--record` records them). Run r23 took 2 h 58 min at `NUM_CORES=8 ROUTE_CORES=12` on an otherwise idle 15-core machine |
 | `make record-figures FLOW_VARIANT=V`, `make quant-record-figures` | for a run record: layout picture by unit, clock tree per unit at SS and FF, five worst setup and hold endpoints per mode, into `build/record/` |
 | `make eco FLOW_VARIANT=V` | the ECO stage on variant V's final database (`flow/eco.tcl`): sign-off's SS and FF extraction read per corner, the platform's kept-out cells set, repair_design, clock drivers of sinks over 57 ps at TT strengthened (`scripts/clock_sink_slew.tcl`), setup repair with 15 ps to spare and hold repair, with every present cell locked, changed nets rerouted (none, no routing), fill, then ORFS's final report and GDS into variant V-eco |
 | `make quant-src`, `quant-place`, `quant-eco`, ... | the drop: `eco/quant/*.patch` applied to a copy in `build/quant/src`, and the base's stages run on it as variant `quant` |
