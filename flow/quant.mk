@@ -31,12 +31,18 @@ synth_READS += $(wildcard $(QUANT_SRC)/rtl/*.sv)
 endif
 
 .PHONY: quant-src quant-synth quant-floorplan quant-place quant-cts quant-grt quant-route quant-finish \
-	quant-check-floorplan quant-early quant-eco quant-signoff quant-record-figures
+	quant-check-floorplan quant-early quant-eco quant-signoff quant-record-figures quant-flow-status
 
 quant-src: $(QUANT_SRC)/.patched
 
 quant-synth quant-floorplan quant-place quant-cts quant-grt quant-route quant-finish quant-eco: quant-src
 	$(QUANT_MAKE) $(patsubst quant-%,%,$@)
+
+# which stages of the drop are current, with its patched sources (plain
+# flow-status with FLOW_VARIANT=quant hashes the base's RTL and so reports
+# every stage stale)
+quant-flow-status: quant-src
+	@$(QUANT_MAKE) flow-status
 
 quant-check-floorplan: quant-src
 	UTILIZATION_TARGET=$(QUANT_UTILIZATION) $(QUANT_MAKE) check-floorplan

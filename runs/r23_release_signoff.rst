@@ -246,3 +246,11 @@ clean ``make signoff`` of it, and the release bars pass on both.
 
 Not done in this run: flat timing of the block within a chip, and an ECO
 whose detailed route works only around the changed nets.
+
+After the run, the clone was pulled to the commits that add this record
+and ``make quant-flow-status``; ``make flow-status FLOW_VARIANT=base`` and
+``make quant-flow-status`` on r23's build then reported every stage of
+both revisions current (synth to eco). ``make flow-status
+FLOW_VARIANT=quant``, which the README named before, hashes the base's RTL
+for the drop and so reports every stage stale; ``quant-flow-status``
+replaces it.

@@ -36,8 +36,11 @@ and scan rules against `signoff/reference/`, scan shift simulation of the
 8 chains, four-state reset simulation). Run r23 repeats run r22 exactly:
 the same repairs and counts, and `--record` wrote the same figures, so
 `runs/signoff.csv` (r22's and r23's record of both revisions) did not
-change. Commits after e55a1ba add run records and documents only; no
-stage of the flow, sign-off or the own checks reads them.
+change. Commits after e55a1ba add run records, documents and one status
+target (`make quant-flow-status`); no stage of the flow, sign-off or the
+own checks reads them, and on run r23's build `make flow-status
+FLOW_VARIANT=base` and `make quant-flow-status` at the last of them find
+every stage of both revisions current.
 
 **Base revision: signed off in run r23** (flow variant `base-eco`).
 
@@ -176,7 +179,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make sim TEST=workload` | a quick Verilator run of one testbench run |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | ORFS stages into `build/pukeko_agg/base/`, each redone only when what it reads changed |
-| `make flow-status FLOW_VARIANT=V` | which stages of variant V are current, without running any |
+| `make flow-status FLOW_VARIANT=base`, `make quant-flow-status` | which stages of the base or the drop are current, without running any |
 | `make check-floorplan`, `make early` | the floorplan rules and the early sign-off on the placed database |
 | `make xcheck` | the four-state reset simulation in Icarus |
 | `make signoff` | both revisions from scratch in two phases: the base's flow and ECO beside the drop's flow to global route, then the base's sign-off beside the drop's detailed route, ECO and sign-off; detailed routes one at a time at `ROUTE_CORES` threads; each sign-off followed by the floorplan rules, scan shift and reset simulations; prints each verdict (`SIGNOFF_ARGS=--record` records them). Run r23 took 2 h 58 min at `NUM_CORES=8 ROUTE_CORES=12` on an otherwise idle 15-core machine |
