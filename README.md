@@ -124,11 +124,14 @@ What is open:
   its 20 s of CPU. CI runs the function checks before placement with cores
   of their own for that reason (r18). The other survivors change no output
   by our reasoning (`tb/README.rst`).
-- CI took 14 minutes on a clean clone of e55a1ba at low priority beside
-  the start of run r23 (`.ci/run` with 4 threads).
 - Flat timing of the block within a chip has not been run, and the timing
   views are estimates (`doc/integration.rst`, "What was not checked").
 - Runs r14 to r19 name commits that never landed (`runs/runs.rst`).
+
+CI takes about 12 minutes, within its aim of about 20: 11:38 for
+`.ci/run` (6 threads, empty HOME) on a clean clone of 3143c77 on an idle
+machine, and 13:50 on e55a1ba at low priority with 4 threads beside the
+start of run r23.
 
 The design is flat with one sign-off level, so no flat-timing script is
 needed.
