@@ -37,9 +37,8 @@ rehearsal-synth: rehearsal-src
 	$(REHEARSAL_MAKE) synth
 
 # Metal-only ECO on the base's signed-off database, as a stage of its own:
-# the patch on spare cells (eco/rehearsal/metal_patch.tcl), routing of only
-# the changed nets with every other wire held (flow/metal_route.py), the
-# splice of their wiring into the patched design (flow/metal_splice.py), and
+# the patch on spare cells (eco/rehearsal/metal_patch.tcl) and routing of
+# only the changed nets with every other wire kept (flow/metal_eco.tcl), then
 # ORFS's final report and GDS of variant rehearsal-metal
 METAL_FROM := $(FLOW_WORK)/base-eco
 METAL_RUN := $(FLOW_WORK)/rehearsal-metal
@@ -50,7 +49,7 @@ METAL_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	REPORTS_DIR=$(METAL_RUN)/reports OBJECTS_DIR=$(METAL_RUN)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 METAL_WORK := $(METAL_RUN)/metal
-METAL_SCRIPTS := eco/rehearsal/metal_patch.tcl flow/metal_route.py flow/metal_splice.py flow/metal_finish.tcl
+METAL_SCRIPTS := eco/rehearsal/metal_patch.tcl flow/metal_eco.tcl
 
 .PHONY: rehearsal-metal rehearsal-signoff
 rehearsal-metal: eco-base $(METAL_RUN)/results/6_final.odb
@@ -61,24 +60,13 @@ $(METAL_RUN)/results/6_final.odb: $(METAL_FROM)/results/6_final.odb $(METAL_SCRI
 	cp -a $(METAL_FROM)/objects/. $(METAL_RUN)/objects/
 	cp -a $(METAL_FROM)/results/. $(METAL_RUN)/results/
 	rm -f $(METAL_RUN)/results/6_*
+	cp $(METAL_FROM)/results/6_final.odb $(METAL_RUN)/results/metal_in.odb
+	cp $(METAL_FROM)/results/6_final.sdc $(METAL_RUN)/results/metal_in.sdc
 	$(METAL_MAKE) vars
 	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
-	  METAL_ODB=$(METAL_FROM)/results/6_final.odb METAL_DEF=$(METAL_WORK)/patched.def \
 	  METAL_NETS=$(METAL_WORK)/nets.txt METAL_LOG=$(METAL_RUN)/logs/6_0_metal_patch.txt \
-	  $(STEP_TIME) openroad -no_splash -exit $(abspath eco/rehearsal/metal_patch.tcl) \
-	  2>&1 | tee $(METAL_RUN)/logs/6_0_metal_patch.log
-	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
-	  METAL_DEF_IN=$(METAL_WORK)/patched.def METAL_NETS=$(METAL_WORK)/nets.txt \
-	  METAL_DEF_OUT=$(METAL_WORK)/routed.def METAL_THREADS=$(NUM_CORES) \
-	  METAL_REPORT=$(METAL_RUN)/reports/6_0_metal_drc.rpt \
-	  $(STEP_TIME) openroad -no_splash -exit -python $(abspath flow/metal_route.py) \
-	  2>&1 | tee $(METAL_RUN)/logs/6_0_metal_route.log
-	python3 flow/metal_splice.py $(METAL_WORK)/patched.def $(METAL_WORK)/routed.def \
-	  $(METAL_WORK)/nets.txt $(METAL_WORK)/spliced.def | tee $(METAL_RUN)/logs/6_0_metal_splice.log
-	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
-	  METAL_DEF_SPLICED=$(METAL_WORK)/spliced.def \
-	  $(STEP_TIME) openroad -no_splash -exit $(abspath flow/metal_finish.tcl) \
-	  2>&1 | tee $(METAL_RUN)/logs/6_0_metal_finish.log
+	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
+	  $(abspath flow/metal_eco.tcl) 2>&1 | tee $(METAL_RUN)/logs/6_0_metal_eco.log
 	cp $(METAL_FROM)/results/6_final.sdc $(METAL_RUN)/results/6_1_fill.sdc
 	$(METAL_MAKE) do-6_report do-gds
 
@@ -91,7 +79,7 @@ rehearsal-signoff: rehearsal-synth rehearsal-metal
 	  SIGNOFF_DEFINES='-D base=$(FLOW_WORK)/base-eco' SIGNOFF_LOG=$(BUILD)/signoff-rehearsal.out \
 	  XCHECK_BUILD=$(BUILD)/xcheck-rehearsal XCHECK_ARGS='$(REHEARSAL_XCHECK_ARGS)'
 
-REHEARSAL_XCHECK_ARGS = $(foreach file,$(notdir $(wildcard $(REHEARSAL_SRC)/rtl/*.sv)),--replace rtl/$(file)=$(REHEARSAL_SRC)/rtl/$(file))
+REHEARSAL_XCHECK_ARGS = --testbench $(REHEARSAL_SRC)/tb/reset_xcheck_tb.sv $(foreach file,$(notdir $(wildcard $(REHEARSAL_SRC)/rtl/*.sv)),--replace rtl/$(file)=$(REHEARSAL_SRC)/rtl/$(file))
 
 # Trial, not a stage: the base's ECO routed again with every unchanged wire
 # held. flow/eco_held_trial.py takes the nets that the ECO changed and the

@@ -10,6 +10,8 @@ usage: scripts/reset_xcheck.sh [--build DIR] [--timeout SECONDS] [--netlist] [--
   --timeout SECONDS    limit for each simulation run (default 60)
   --netlist            simulate a Yosys netlist of generic gates in place of the RTL
   --replace FILE=COPY  compile COPY in place of the design file FILE
+  --testbench FILE     the bench to run (default tb/reset_xcheck_tb.sv), for a
+                       revision whose results differ from the base's
 EOF
 }
 
@@ -22,6 +24,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/xcheck
 timeout_seconds=60
 netlist=0
+testbench=tb/reset_xcheck_tb.sv
 declare -A replace=()
 declare -A replaced=()
 
@@ -35,6 +38,11 @@ while (( $# > 0 )); do
         --timeout)
             [[ $# -ge 2 && $2 =~ ^[1-9][0-9]*$ ]] || fail "--timeout needs a whole number of seconds"
             timeout_seconds=$2
+            shift 2
+            ;;
+        --testbench)
+            [[ $# -ge 2 ]] || fail "--testbench needs a file"
+            testbench=$2
             shift 2
             ;;
         --netlist)
@@ -62,6 +70,7 @@ for tool in iverilog vvp python3 timeout; do
 done
 
 cd "$root"
+[[ -f $testbench ]] || fail "missing testbench $testbench"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
@@ -116,7 +125,7 @@ fi
 # compile
 compile_log=$build/compile.log
 if ! iverilog -g2012 -s reset_xcheck_tb -o "$build/reset_xcheck.vvp" \
-        tb/reset_xcheck_tb.sv "${design_sources[@]}" "${model_sources[@]}" > "$compile_log" 2>&1; then
+        "$testbench" "${design_sources[@]}" "${model_sources[@]}" > "$compile_log" 2>&1; then
     cat "$compile_log"
     fail "iverilog could not compile the design"
 fi
@@ -158,7 +167,7 @@ for reset_cycles in 4 20; do
             -e '^rst_n low for [0-9]+ edges, [0-9]+ edges checked in reset and [0-9]+ in all$' \
             -e '^readies rose at edge [0-9]+ after release, [0-9]+ results taken$' \
             -e '^XCHECK PASS$' \
-            -e '^tb/reset_xcheck_tb\.sv:[0-9]+: \$finish called at [0-9]+ \(1ps\)$' "$run_log"; then
+            -e "^${testbench//./\\.}:[0-9]+: \\\$finish called at [0-9]+ \\(1ps\\)\$" "$run_log"; then
         fail "unexpected lines in $run_log"
     fi
 done

@@ -8,10 +8,14 @@
 #   held_n     = NAND2(rst_local_n, toggle)
 #   D          = NOR2(rst, held_n)             cleared with res_valid
 #   bit 143    = INV(QN), onto the former tie net
-# Reads METAL_ODB and writes METAL_DEF (the patched design, changed nets
-# without wires), METAL_NETS (the nets to route) and METAL_LOG (what was used).
+# Sourced by flow/metal_eco.tcl on the base's database, it writes METAL_NETS
+# (the nets to route) and METAL_LOG (what was used). Run on its own, it reads
+# METAL_ODB and also writes METAL_DEF (the patched design, changed nets
+# without wires), as flow/metal_route.py takes it.
 
-read_db $::env(METAL_ODB)
+if {[info exists ::env(METAL_ODB)] && $::env(METAL_ODB) ne ""} {
+    read_db $::env(METAL_ODB)
+}
 set block [ord::get_db_block]
 
 proc single_inst {pattern} {
@@ -187,5 +191,7 @@ close $log
 set out [open $::env(METAL_NETS) w]
 puts $out [join $names "\n"]
 close $out
-write_def $::env(METAL_DEF)
+if {[info exists ::env(METAL_DEF)] && $::env(METAL_DEF) ne ""} {
+    write_def $::env(METAL_DEF)
+}
 puts "metal_patch: spare_$best used, [llength $names] nets to route"

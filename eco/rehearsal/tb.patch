@@ -221,3 +221,17 @@
      full_check = 1'b0;
      full_count = 0;
      ready_seen[0] = 1'b0;
+--- a/tb/reset_xcheck_tb.sv
++++ b/tb/reset_xcheck_tb.sv
+@@ -210,8 +210,10 @@
+     in1_valid = 1'b1;
+     queue0.push_back(record(OP_FLUSH, GROUP_LANE0, '0));
+     queue1.push_back(record(OP_FLUSH, GROUP_LANE1, '0));
++    // Bit 143 of a result is the parity of the results before it since
++    // reset: 0 for the first and 1 for the second.
+     expected.push_back(flush_result(GROUP_LANE0, SEVEN));
+-    expected.push_back(flush_result(GROUP_LANE1, THREE));
++    expected.push_back(flush_result(GROUP_LANE1, THREE) | {1'b1, 143'b0});
+ 
+     while (edges < release_edge + CHECK_EDGES)
+       @(negedge core_clk);
