@@ -12,7 +12,9 @@ decompressor's outputs reach them directly.
 Two revisions ship, release 1.0 of both: the base revision (flow variant
 ``base-eco``) and the final RTL drop, which adds quantize on flush (variant
 ``quant-eco``). Both are signed off in run r23, one ``make signoff`` from a
-clean checkout. Both have the same outline, pins, pin order, macro placement
+clean checkout. Main adds spare cells to both, signed off in run r26 (one
+clean ``make signoff``, the release bars passing); release 1.1 is not
+declared, and the figures below name the run they come from. Both have the same outline, pins, pin order, macro placement
 and supply straps, so one integration serves both. What the ports do is
 specified in ``doc/interface.rst``, and this document covers how to place,
 connect and time the block.
@@ -329,7 +331,9 @@ compares, per corner, the worst slack inside the engines flat against
 sign-off's block-alone figures, and each port path flat against the views.
 
 Run r24's figures (``make flat-timing`` in r24's clone after ``make
-handoff``, about 15 minutes a revision beside other runs). Inside the
+handoff``, about 15 minutes a revision beside other runs); run r26 gave
+the same tables for both revisions (36 minutes for the base at 2 threads
+beside other runs). Inside the
 engines, worst slack flat against sign-off's block alone (internal
 endpoints only; sign-off's worst hold of the base, +0.7 ps, is a port
 path), in ps:

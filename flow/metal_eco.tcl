@@ -6,21 +6,26 @@
 # added or moved: eco/rehearsal/metal_patch.tcl rewires spare cells and
 # takes the wires off the nets it changed, and only those nets are routed.
 #
-# The router works on the database as the base left it, with its route
-# guides, as in the ECO stage (flow/eco.tcl): global routing in incremental
-# mode gives guides to the changed nets only, and the detailed router keeps
-# every other wire unless a violation beside a new wire makes it move one
-# (sign-off's goal fix_nets_rerouted counts them). Run r25 routed the
-# changed nets on a copy of the design with every other net turned into
-# special wiring (flow/metal_route.py), in a few minutes, but the router
-# does not check every rule against special wires: two new wires ended
-# within the corner spacing of held wires on M2 and M3, and sign-off failed
-# on them. Here it sweeps the whole die, as the ECO stage does.
+# The changed nets are first routed by flow/metal_route.py on a copy of the
+# patched design whose other nets are all special wiring, so the router
+# cannot move them (METAL_WIRES, its DEF). That router does not check every
+# rule against special wires: in run r25 two new wires ended within the
+# corner spacing of held ones on M2 and M3, and sign-off failed on them.
+# Routing the changed nets here from no wire instead (run r27) left 50
+# violations after the router's first pass (25 of them the metal-spacing
+# ones below, which the fix does not cause), and it cleared them by moving
+# 23 other nets. So here the database keeps the
+# base's wiring and route guides, global routing in incremental mode gives
+# guides to the changed nets, their wiring from METAL_WIRES is put back
+# (flow/metal_wires.tcl), and the detailed router, in the same incremental
+# mode as the ECO stage (flow/eco.tcl), checks every rule with every net
+# regular and repairs what it finds, with the fillers out as there. Sign-off's
+# goal fix_nets_rerouted counts the nets whose wires differ from the base's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design metal_in.odb metal_in.sdc
 
-foreach name {METAL_NETS METAL_LOG} {
+foreach name {METAL_NETS METAL_LOG METAL_WIRES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "metal_eco: $name is not set"
     }
@@ -29,9 +34,52 @@ foreach name {METAL_NETS METAL_LOG} {
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
+# The filler cells come out while the router works and go back after, as in
+# the flow's routing and the ECO stage. Placed again into the same gaps, the
+# fillers are the base's. (Run r28 routed with them in place; its first pass
+# found 25 metal-spacing violations on M1 and M2 that sign-off's DRC of the
+# base does not find. Run r29, with them out, found the same 25.)
+proc metal_filler_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend places [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+    }
+    return [lsort $places]
+}
+set fillers_before [metal_filler_places $block]
+remove_fillers
+
+# The spare gates and ties are dont_touch, and the ECO stage gives them their
+# supply connections only after its routing (flow/eco.tcl). With those
+# connections in place the router's first pass found the 25 violations above
+# with or without the fillers, so the router works here as the ECO stage's
+# did: the supply pins of the dont_touch cells are left on no net while it
+# routes and joined again after, each to its own net. Run r30 found the same
+# 25 even so; the router clears them by moving nets that the fix does not
+# touch (the ECO stage's router met and cleared 8 and 26 of the same kind).
+set supply_pins {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+            lappend supply_pins [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+    $inst setDoNotTouch 1
+}
+puts "metal_eco: [llength $supply_pins] supply pins of dont_touch cells off their nets while routing"
+
 log_cmd global_route -start_incremental
 source [file join [file dirname [info script]] .. eco rehearsal metal_patch.tcl]
 log_cmd global_route -end_incremental
+
+source [file join [file dirname [info script]] metal_wires.tcl]
+set shapes [metal_wires_import $::env(METAL_WIRES) $names]
+puts "metal_eco: wiring of [llength $names] nets from $::env(METAL_WIRES) put back, $shapes shapes"
 
 # the router's settings as ORFS's detailed routing stage gives them
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_metal_drc.rpt -verbose 1]
@@ -48,6 +96,20 @@ log_cmd detailed_route {*}$route_args
 if {![design_is_routed]} {
     error "metal_eco: the design has unrouted nets"
 }
+log_cmd filler_placement $::env(FILL_CELLS)
+foreach pair $supply_pins {
+    lassign $pair iterm net
+    set inst [$iterm getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $touch
+}
+puts "metal_eco: [llength $supply_pins] supply pins joined to their nets again"
+if {[metal_filler_places $block] ne $fillers_before} {
+    error "metal_eco: the fillers placed again differ from the base's"
+}
+puts "metal_eco: [llength $fillers_before] fillers placed again as in the base"
 if {[llength [$block getInsts]] != $cells_before} {
     error "metal_eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 }

@@ -37,9 +37,12 @@ rehearsal-synth: rehearsal-src
 	$(REHEARSAL_MAKE) synth
 
 # Metal-only ECO on the base's signed-off database, as a stage of its own:
-# the patch on spare cells (eco/rehearsal/metal_patch.tcl) and routing of
-# only the changed nets with every other wire kept (flow/metal_eco.tcl), then
-# ORFS's final report and GDS of variant rehearsal-metal
+# the patch on spare cells (eco/rehearsal/metal_patch.tcl), routing of the
+# changed nets with every other net held as special wiring
+# (flow/metal_route.py), that wiring put into the base's database and
+# checked and repaired there by the router with every other wire kept
+# (flow/metal_eco.tcl), then ORFS's final report and GDS of variant
+# rehearsal-metal
 METAL_FROM := $(FLOW_WORK)/base-eco
 METAL_RUN := $(FLOW_WORK)/rehearsal-metal
 METAL_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
@@ -49,7 +52,7 @@ METAL_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	REPORTS_DIR=$(METAL_RUN)/reports OBJECTS_DIR=$(METAL_RUN)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 METAL_WORK := $(METAL_RUN)/metal
-METAL_SCRIPTS := eco/rehearsal/metal_patch.tcl flow/metal_eco.tcl
+METAL_SCRIPTS := eco/rehearsal/metal_patch.tcl flow/metal_route.py flow/metal_eco.tcl flow/metal_wires.tcl
 
 .PHONY: rehearsal-metal rehearsal-signoff
 rehearsal-metal: eco-base $(METAL_RUN)/results/6_final.odb
@@ -64,7 +67,19 @@ $(METAL_RUN)/results/6_final.odb: $(METAL_FROM)/results/6_final.odb $(METAL_SCRI
 	cp $(METAL_FROM)/results/6_final.sdc $(METAL_RUN)/results/metal_in.sdc
 	$(METAL_MAKE) vars
 	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
+	  METAL_ODB=$(METAL_FROM)/results/6_final.odb METAL_DEF=$(METAL_WORK)/patched.def \
+	  METAL_NETS=$(METAL_WORK)/nets.txt METAL_LOG=$(METAL_WORK)/patch.txt \
+	  $(STEP_TIME) openroad -no_splash -exit $(abspath eco/rehearsal/metal_patch.tcl) \
+	  2>&1 | tee $(METAL_RUN)/logs/6_0_metal_patch.log
+	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
+	  METAL_DEF_IN=$(METAL_WORK)/patched.def METAL_NETS=$(METAL_WORK)/nets.txt \
+	  METAL_DEF_OUT=$(METAL_WORK)/routed.def METAL_THREADS=$(NUM_CORES) \
+	  METAL_REPORT=$(METAL_RUN)/reports/6_0_metal_held_drc.rpt \
+	  $(STEP_TIME) openroad -no_splash -exit -python $(abspath flow/metal_route.py) \
+	  2>&1 | tee $(METAL_RUN)/logs/6_0_metal_route.log
+	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
 	  METAL_NETS=$(METAL_WORK)/nets.txt METAL_LOG=$(METAL_RUN)/logs/6_0_metal_patch.txt \
+	  METAL_WIRES=$(METAL_WORK)/routed.def \
 	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
 	  $(abspath flow/metal_eco.tcl) 2>&1 | tee $(METAL_RUN)/logs/6_0_metal_eco.log
 	cp $(METAL_FROM)/results/6_final.sdc $(METAL_RUN)/results/6_1_fill.sdc

@@ -253,3 +253,39 @@ commit.
      - none (9 nets routed with all other wires held)
      - 0 router markers
      - as the base
+   * - :doc:`r26 <r26_release_signoff>`
+     - 23be11c from a clean clone, one ``make signoff`` of both revisions with spare cells, no stop
+     - base: GDS, ECO, SIGNOFF PASS; drop: GDS, ECO, SIGNOFF PASS; release bars of both; hand-off and flat timing of both
+     - +10.3 ps base, +2.7 ps drop (sign-off, SS)
+     - 0
+     - +0.7 ps base, +5.7 ps drop (FF)
+     - 0 at global route
+     - 0 judged, 0 router markers
+     - 191.7 x 159.84 um, 53.6% base, 54.2% drop
+   * - :doc:`r27 <r27_metal_rehearsal_in_context>`
+     - 6193ee4, on r26's base database
+     - rehearsal: changed nets routed in the base's database; sign-off FAIL on goal fix_nets_rerouted (32, at most 12) only
+     - +10.3 ps (SS)
+     - 0
+     - +0.4 ps (FF)
+     - none (incremental)
+     - 0 judged, 0 router markers
+     - as the base
+   * - :doc:`r28, r29 <r28_metal_rehearsal_wires_back>`
+     - 6193ee4 and working tree, on r26's base database
+     - rehearsal: held-wire routing put back and checked in the base's database; stopped after the router's first pass
+     - not timed
+     - not timed
+     - not timed
+     - none (incremental)
+     - r28: 0 router markers at the end
+     - as the base
+   * - :doc:`r30 <r30_metal_rehearsal_supply_pins>`
+     - 6193ee4 and working tree, on r26's base database
+     - rehearsal: as r28 with fillers out and spare supply pins off while routing; stage stopped after writing its database; frozen alone: 32 nets rerouted
+     - not timed
+     - not timed
+     - not timed
+     - none (incremental)
+     - 0 router markers
+     - as the base

@@ -37,3 +37,23 @@ pukeko_agg_quant,setup_slack_ns,0.002694
 pukeko_agg_quant,synth_cells,71279
 pukeko_agg_quant,timed_endpoints,37523
 pukeko_agg_quant,wire_length_um,519099
+pukeko_agg_rehearsal,bench_cycles,16149
+pukeko_agg_rehearsal,bench_flush_latency_cycles,13
+pukeko_agg_rehearsal,bench_hot_per_kcycle,500
+pukeko_agg_rehearsal,bench_split_per_kcycle,2000
+pukeko_agg_rehearsal,bench_uniform_per_kcycle,1653
+pukeko_agg_rehearsal,cell_area_um2,9642.28
+pukeko_agg_rehearsal,core_area_um2,29886.7
+pukeko_agg_rehearsal,die_area_um2,30641.3
+pukeko_agg_rehearsal,excepted_endpoints,2
+pukeko_agg_rehearsal,exceptions,5
+pukeko_agg_rehearsal,fix_cells_added,0
+pukeko_agg_rehearsal,fix_nets_rerouted,32
+pukeko_agg_rehearsal,hold_slack_ns,0.000375
+pukeko_agg_rehearsal,max_delays_ns,1.25
+pukeko_agg_rehearsal,period_ns,1.25
+pukeko_agg_rehearsal,power_mw,85.0531
+pukeko_agg_rehearsal,setup_slack_ns,0.01028
+pukeko_agg_rehearsal,synth_cells,69562
+pukeko_agg_rehearsal,timed_endpoints,35873
+pukeko_agg_rehearsal,wire_length_um,527870

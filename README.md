@@ -23,67 +23,77 @@ same file as run r22 (equal MD5).
 
 ## Status
 
-**Main (the figures of this section come from runs r24 and r25, at the
-commits they name) is not yet a release: release 1.0 (below) remains the
-signed-off release, and release 1.1 is open.** Since release 1.0, main
-carries spare cells in both revisions (on by default, `SPARE_CELLS ?= 1`),
-a rehearsed metal-only ECO, standalone hand-off SDCs and flat timing of a
-two-engine top. What was run:
+**Release 1.0 (commit e55a1ba) remains the signed-off release. Release 1.1
+is not declared:** its clean run, release bars, hand-off and flat-timing
+run are done, but the rehearsed metal-only ECO misses one of its goals
+after three attempts (below, and `signoff/pending`). Main carries spare
+cells in both revisions (on by default, `SPARE_CELLS ?= 1`), the rehearsal
+revision and its metal-only stage, standalone hand-off SDCs and flat
+timing of a two-engine top. The figures of this section come from runs
+r26 to r30, at the commits they name.
 
-- **Both revisions with spare cells: SIGNOFF PASS in run r24**
-  (`runs/r24_spare_cells.rst`). A clean clone of f6eba1f ran `make signoff
-  NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_ARGS=--record`; the base's ECO stopped
-  in detailed routing (DRT-1231), and its first sign-off failed grid, ir
-  and electrical (spare supply pins on no net, one slew 4.1 ps over). The
-  ECO stage was fixed twice (c025370, 7f11288) and the base's ECO and
-  sign-off ran again by stage stamps; the drop's ECO ran once, with both
-  fixes. Base: setup +10.3 ps at SS, hold +0.7 ps at FF, 53.6% of the
-  L-shaped core, 777 spare cells in 37 clusters. Drop: setup +2.7 ps, hold
-  +5.7 ps, 54.2%, 756 spare cells in 36 clusters. Own checks passed on both
-  (floorplan and scan rules, scan shift, reset simulation, spare cells).
-  Because the run was resumed after fixes, it is not the one uninterrupted
-  clean `make signoff` that release 1.1 needs.
+- **Both revisions with spare cells: SIGNOFF PASS in one clean `make
+  signoff`** (run r26, `runs/r26_release_signoff.rst`). A fresh clone of
+  23be11c with an empty `build/` and nothing done by hand ran `make signoff
+  NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_ARGS=--record` without a stop, in
+  2 h 55 min at 30.1 GB peak:
 
-  ![final layout of the base with spare cells, run r24](runs/img/r24_units.png)
-- **Release bars on r24's databases pass on both configurations:**
-  `signoff run --release` from this checkout at 8e81856 (lock and record
-  compared, the locked limits equal to the checkout's; `runs/signoff.csv`
-  then still held r23's rows, and r24's rows are committed after):
+      base: SIGNOFF PASS pukeko_agg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+      quant: SIGNOFF PASS pukeko_agg_quant: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+  The own checks passed on both (floorplan and scan rules, scan shift,
+  reset simulation of RTL and netlist, spare cells). Run r26 repeats run
+  r24's databases: the same repairs, and `--record` wrote r24's figures
+  again (`runs/signoff.csv` unchanged), the same layout pictures. Base:
+  setup +10.3 ps at SS, hold +0.7 ps at FF, 53.6% of the L-shaped core,
+  777 spare cells in 37 clusters. Drop: +2.7 ps, +5.7 ps, 54.2%, 756 in
+  36 clusters. The commits after 23be11c change only the rehearsal's
+  stage, the reset simulation's bench option (its default runs as before:
+  `make xcheck` passes again on both revisions at 6193ee4), records and
+  documents; no stage of `make signoff` reads them.
+
+  ![final layout of the base with spare cells, runs r24 and r26 (the same picture)](runs/img/r24_units.png)
+- **Release bars pass on both configurations** (on r26's databases, from
+  this checkout at 6193ee4, lock and record compared):
 
       SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna, levels, faults
       SIGNOFF PASS pukeko_agg_quant: 31 passed; not applicable: antenna, levels, faults
 
-- **Metal-only ECO rehearsed, sign-off FAIL** (run r25,
-  `runs/r25_metal_rehearsal.rst`): the rehearsal revision (`eco/rehearsal/`,
-  result bit 143 as a sequence bit; not shipped) was wired from one egress
-  spare cluster (a flip-flop, XNOR2, NAND2, NOR2 and an inverter) on r24's
-  base database, with only its 9 nets routed and every other wire held
-  (stage 6:05, route 2:21 and 4.6 GB at 4 threads). `frozen` (base
-  layers, pins, pin order, outline), `equiv`, `bench` (12 runs pass; on the
-  base's RTL all 12 fail, `make rehearsal-bench-base`) and `goals` (no cell
-  added, 9 nets rerouted) pass; setup and hold are the base's. Sign-off
-  fails `routing` and `drc` on two corner-spacing markers between routed
-  nets and held wires, and `record` (no row recorded); the own floorplan
-  check fails on the macros' placement status after the DEF round trip.
-  Routing only the changed nets with the rest held did not close the
-  base's ECO (one violation left, `make eco-held-trial`), so the ECO stage
-  keeps its whole-die routing passes.
-
-- **Hand-off views of r24 with standalone SDCs:** `make handoff` wrote
-  every view of both revisions (14:25 and 14:23 at 2 threads), the SDCs
-  now one per mode and corner with the port budgets as numbers.
-  `make handoff-sdc-check` read each on the final database with its SPEF:
-  all 12 give sign-off's worst setup and hold within 0.001 ps; with the
-  drop's sign-off figures against the base's SDCs the check fails (6 of 6).
-
-- **Flat timing of a two-engine top** (`make flat-timing`,
-  `doc/integration.rst`, "Flat timing in a test top"): inside the engines
-  flat hold is not worse than alone at SS, TT or FF (base FF +5.4 ps flat,
-  +4.7 ps alone for internal endpoints; drop +5.7 and +5.7), setup equal.
-  The comparison fails in both revisions: the views are up to 46.6 ps
-  optimistic on output hold at SS (allowed 40), and in the base
+- **Hand-off of r26:** `make handoff` wrote every view of both revisions
+  with the standalone SDCs (13:25 and 11:28 at 2 threads); `make
+  handoff-sdc-check` gives sign-off's worst setup and hold within 0.001 ps
+  for all 6 SDCs of each revision (it was seen to fail on the other
+  revision's figures in r24).
+- **Flat timing of a two-engine top** (`make flat-timing` on r26, the same
+  figures as r24; `doc/integration.rst`, "Flat timing in a test top"):
+  inside the engines flat hold is not worse than alone at SS, TT or FF
+  (base FF +5.4 ps flat, +4.7 ps alone for internal endpoints). The
+  comparison fails in both revisions: the views are up to 46.6 ps
+  optimistic on output hold at SS (the script allows 40), and in the base
   `in0_ready` misses output hold into an ideally clocked top flip-flop by
-  0.9 ps at FF. These stay open.
+  0.9 ps at FF. The integration notes say what the top must add.
+- **Metal-only ECO rehearsed: every sign-off check passes but one goal.**
+  The rehearsal revision (`eco/rehearsal/`, result bit 143 as a sequence
+  bit; not shipped) is wired from one egress spare cluster (a flip-flop,
+  XNOR2, NAND2, NOR2 and an inverter; 9 nets changed, no cell added).
+  - r25 (`runs/r25_metal_rehearsal.rst`): the 9 nets routed with every
+    other net held as special wiring (2:21, 4.6 GB): sign-off failed on
+    two corner-spacing markers the router had not seen.
+  - r27 (`runs/r27_metal_rehearsal_in_context.rst`): the 9 nets routed in
+    the base's database itself, incrementally (19:05 at 10 threads, 27.8
+    GB): `frozen` (base layers, pins, pin order, outline), `equiv`,
+    `bench`, `routing`, `drc`, `slack` (setup +10.3 ps, hold +0.4 ps) and
+    every other check pass, and the own checks pass, but goal
+    `fix_nets_rerouted` is 32 against at most 12: the router moved 23
+    other nets.
+  - r28 to r30 (`runs/r28_metal_rehearsal_wires_back.rst`,
+    `runs/r30_metal_rehearsal_supply_pins.rst`): the held-wire routing put
+    back into the base's database and checked there; the router's first
+    pass still meets 25 metal-spacing violations on M1 and M2 that
+    sign-off's DRC does not find, with or without fillers and spare supply
+    pins, and clears them by moving nets the fix does not touch.
+
+  The miss stands in `signoff/pending` with r27's figure.
 
 
 **Release 1.0 is commit e55a1ba.** One `make signoff NUM_CORES=8
@@ -105,9 +115,9 @@ own checks reads them, and on run r23's build `make flow-status
 FLOW_VARIANT=base` and `make quant-flow-status` at the last of them find
 every stage of both revisions current.
 
-**Base revision: signed off in runs r23 (release 1.0) and r24 (with spare cells)** (flow variant `base-eco`).
+**Base revision: signed off in runs r23 (release 1.0), r24 and r26 (with spare cells)** (flow variant `base-eco`).
 
-**Drop (quantize on flush): signed off in runs r23 (release 1.0) and r24** (flow variant
+**Drop (quantize on flush): signed off in runs r23 (release 1.0), r24 and r26** (flow variant
 `quant-eco`). Its RTL, model, cases and testbench are patches under
 `eco/quant/` that `make` applies to a copy in `build/quant/src`; it is
 built in the base's outline, pins, macro places and straps, and
@@ -129,8 +139,8 @@ from run r23's databases (GDS, database, abstract LEF, Liberty at SS, TT
 and FF, netlists, SPEF per corner, SDC per mode, pin order);
 `doc/integration.rst` describes them and gives arcs of both.
 
-The table gives release 1.0's figures (run r23). Main's figures from run r24 are in
-the list above and in `runs/r24_spare_cells.rst`.
+The table gives release 1.0's figures (run r23). Main's figures from runs r24 and r26
+(the same) are in the list above and in `runs/r24_spare_cells.rst`.
 
 | target (specification) | base (r23) | drop (r23) | source |
 |---|---|---|---|
@@ -174,7 +184,12 @@ what they read (runs r18, r21), the committed references of the frozen
 outline with their generators and checks, both revisions signed off in
 one clean `make signoff` (r23), the release bars of both configurations,
 the hand-off views of both revisions (r23) and the integration notes
-(`doc/integration.rst`).
+(`doc/integration.rst`). Since release 1.0: spare cells in both revisions,
+signed off in one clean `make signoff` (r26) with the release bars of both
+configurations passing; the hand-off's standalone SDCs, checked against
+sign-off's slack; flat timing of a test top of two engines; the rehearsal
+revision with its metal-only stage, all of whose sign-off checks pass but
+one goal (r27).
 
 What is open:
 - The ECO's detailed route still works over the whole die in its first
@@ -190,14 +205,21 @@ What is open:
   its 20 s of CPU. CI runs the function checks before placement with cores
   of their own for that reason (r18). The other survivors change no output
   by our reasoning (`tb/README.rst`).
-- Release 1.1. Still needed: one uninterrupted clean `make signoff` of
-  main (r24 was resumed after two ECO-stage fixes, so it does not count as
-  one); the rehearsal's sign-off (corner spacing between routed and held
-  wires, its `--record` row, the macros' LOCKED status after the DEF round
-  trip); the flat-timing comparison (views' output-hold optimism of 46.6 ps
-  at SS, and `in0_ready`'s -0.9 ps output hold at FF in the base's test
-  top). The base's hold of +0.7 ps at FF (r24) is thin: the hold margins in
-  the flow and the ECO were not raised.
+- Release 1.1 (not declared): the rehearsal's goal `fix_nets_rerouted`
+  (32 in r27, at most 12; `signoff/pending`). The router, run
+  incrementally on the base's final database, meets 25 metal-spacing
+  violations on M1 and M2 away from the fix that sign-off's DRC does not
+  find (the ECO stage's router meets the same kind and clears them too),
+  and moves other nets to clear them; routing with the rest held as
+  special wiring keeps them but misses corner spacing against held wires.
+  Not traced further: where the 25 lie and why the router sees them.
+- Flat timing (r24, r26): the views' output-hold optimism at SS (46.4 and
+  46.6 ps against the 40 ps that `scripts/flat_compare.tcl` allows) and
+  `in0_ready`'s output hold of -0.9 ps at FF into a top flip-flop clocked
+  at the block's mean arrival (base). The block meets its port budget (0
+  ps output hold); no output hold margin was added in the flow or ECO.
+- The base's hold of +0.7 ps at FF (r24, r26; the `scan_in[4]` input path)
+  is thin: the hold margins in the flow and the ECO were not raised.
 - Spare gates get their supply connections in the ECO stage, because the
   placement hook makes them dont_touch and `global_connect` skips such
   cells; moving that into `flow/spare_cells.tcl` changes the placement
@@ -273,7 +295,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make handoff FLOW_VARIANT=V` | hand-off views of V-eco into `build/handoff/`: GDS, database, abstract LEF, Liberty at SS, TT and FF (estimates), netlists, SPEF per corner, a standalone SDC per mode and corner, pin order |
 | `make handoff-sdc-check FLOW_VARIANT=V` | each standalone SDC of the hand-off read on the final database with its SPEF, worst setup and hold against sign-off's within 1 ps (`HANDOFF_TIMING` names the sign-off run's timing folder) |
 | `make flat-timing FLOW_VARIANT=V` | the test top of two engines (`tests/cases/flat_top/flat_top.v`, from `make flat-top`) timed in sta at SS, TT and FF, flat from netlist and SPEF in func and shift and with the Liberty views in func, compared with sign-off's block-alone figures and between the two (`scripts/flat_compare.tcl`) |
-| `make rehearsal-synth`, `rehearsal-metal`, `rehearsal-signoff` | the rehearsal of a metal-only fix (`eco/rehearsal/`, not shipped): patched copy and its synthesis, the metal-only ECO stage on the base's final database, and its sign-off with `signoff/pukeko_agg_rehearsal.toml` |
+| `make rehearsal-synth`, `rehearsal-metal`, `rehearsal-signoff` | the rehearsal of a metal-only fix (`eco/rehearsal/`, not shipped): patched copy and its synthesis, the metal-only ECO stage on the base's final database (spares rewired by `eco/rehearsal/metal_patch.tcl`, the changed nets routed with the rest held by `flow/metal_route.py`, that wiring put back and checked by the router in the base's database by `flow/metal_eco.tcl`), and its sign-off with `signoff/pukeko_agg_rehearsal.toml` |
 | `make rehearsal-bench-base` | the rehearsal's bench on the base's RTL; every run must fail |
 | `make spare-report FLOW_VARIANT=V` | spare cells per unit on V's final database, each present, unused ones tied (`scripts/spare_cells_report.tcl`) |
 | `make eco-held-trial` | a trial, not a stage: the base's ECO nets routed again with every other wire held as before the ECO |
