@@ -231,10 +231,9 @@ What is open:
   views are estimates (`doc/integration.rst`, "What was not checked").
 - Runs r14 to r19 name commits that never landed (`runs/runs.rst`).
 
-CI takes about 12 minutes, within its aim of about 20: 11:58 for
-`.ci/run` (6 threads, empty HOME) on a clean clone of 8e81856, with spare
-cells on, beside the hand-off and flat-timing runs; 11:38 on 3143c77 on an
-idle machine.
+CI takes about 12 to 14 minutes, within its aim of about 20: 14:14 for
+`.ci/run` (6 threads, empty HOME) on a clean clone of 4f2caa6, with spare
+cells on; 11:58 on 8e81856 and 11:38 on 3143c77.
 
 The design is flat with one sign-off level; `make flat-timing` times a
 test top of two engines for integration, not for sign-off.
