@@ -21,17 +21,33 @@
 # mode as the ECO stage (flow/eco.tcl), checks every rule with every net
 # regular and repairs what it finds, with the fillers out as there. Sign-off's
 # goal fix_nets_rerouted counts the nets whose wires differ from the base's.
+#
+# The 25 metal-spacing violations that the router's first pass found in runs
+# r27 to r30 are the clock tree's non-default rule (double spacing): run r31
+# routed the base's final database with no change at all and found the same
+# 25, every one on a net with a CTS_NDR rule, at minimum spacing next to a
+# cell pin or rail on M1 and M2, where the router narrows such wires to the
+# default rule as it routes them. Read back from the database, the wires no
+# longer carry that exception. With the rule taken off those nets the same
+# run found none. So the clock nets that the fix does not touch are routed
+# here under the default rule, which sign-off's DRC checks, and get their
+# rule back after. The router writes the wires of every net it routed under
+# the default rule as tapered, which changes those nets (run r32: 23 nets
+# rerouted, 12 of them these clock nets with the same shapes), so their
+# wiring is put back after from a DEF of the base written at the start
+# (METAL_BASE_DEF), and checked equal to it statement by statement.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design metal_in.odb metal_in.sdc
 
-foreach name {METAL_NETS METAL_LOG METAL_WIRES} {
+foreach name {METAL_NETS METAL_LOG METAL_WIRES METAL_BASE_DEF METAL_CHECK_DEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "metal_eco: $name is not set"
     }
 }
 
 set block [ord::get_db_block]
+write_def $::env(METAL_BASE_DEF)
 set cells_before [llength [$block getInsts]]
 
 # The filler cells come out while the router works and go back after, as in
@@ -77,6 +93,20 @@ log_cmd global_route -start_incremental
 source [file join [file dirname [info script]] .. eco rehearsal metal_patch.tcl]
 log_cmd global_route -end_incremental
 
+# the non-default rules of the nets that the fix does not route, set aside
+# while the router works (see the top of this file)
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    if {[$net getName] in $names} {
+        error "metal_eco: net [$net getName] to route has non-default rule [$rule getName]"
+    }
+    lappend ndr_nets [list $net $rule]
+    $net setNonDefaultRule NULL
+}
+puts "metal_eco: non-default rule set aside on [llength $ndr_nets] nets while routing"
+
 source [file join [file dirname [info script]] metal_wires.tcl]
 set shapes [metal_wires_import $::env(METAL_WIRES) $names]
 puts "metal_eco: wiring of [llength $names] nets from $::env(METAL_WIRES) put back, $shapes shapes"
@@ -95,6 +125,30 @@ log_cmd detailed_route {*}$route_args
 
 if {![design_is_routed]} {
     error "metal_eco: the design has unrouted nets"
+}
+foreach pair $ndr_nets {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+}
+foreach pair $ndr_nets {
+    lassign $pair net rule
+    if {[$net getNonDefaultRule] ne $rule} {
+        error "metal_eco: net [$net getName] did not get its non-default rule back"
+    }
+}
+puts "metal_eco: non-default rule given back to [llength $ndr_nets] nets"
+set ndr_names [lmap pair $ndr_nets {[lindex $pair 0] getName}]
+if {[llength $ndr_names]} {
+    set shapes [metal_wires_import $::env(METAL_BASE_DEF) $ndr_names]
+    write_def $::env(METAL_CHECK_DEF)
+    set before [metal_wires_entries $::env(METAL_BASE_DEF) $ndr_names]
+    set after [metal_wires_entries $::env(METAL_CHECK_DEF) $ndr_names]
+    foreach name $ndr_names {
+        if {[dict get $before $name] ne [dict get $after $name]} {
+            error "metal_eco: net $name: its wiring put back differs from the base's"
+        }
+    }
+    puts "metal_eco: wiring of [llength $ndr_names] nets with a non-default rule put back from the base, $shapes shapes, equal to the base's"
 }
 log_cmd filler_placement $::env(FILL_CELLS)
 foreach pair $supply_pins {

@@ -3,8 +3,11 @@
 # metal_wires_import DEF NAMES: for each net in NAMES (database names), its
 # regular wiring in DEF's NETS section replaces the net's wire in the
 # current block. Paths, points with their extensions, vias (technology or
-# block vias of the same name) and RECT patches are kept; a statement that
-# this reader does not know stops it. Returns the number of shapes written.
+# block vias of the same name) and RECT patches are kept. A net with a
+# non-default rule (the clock tree's) gets that rule's layer rule on each
+# path, and on a path marked TAPER the default rule, as the DEF says; the
+# net's own rule must be the one the DEF names. A statement that this reader
+# does not know stops it. Returns the number of shapes written.
 
 proc metal_wires_entries {def_file names} {
     set wanted [dict create]
@@ -59,6 +62,16 @@ proc metal_wires_import {def_file names} {
         if {$net eq "NULL"} {
             error "metal_wires: no net $name in the database"
         }
+        # the net's non-default rule, if the DEF names one
+        set rule_name ""
+        set at [lsearch -exact $words NONDEFAULTRULE]
+        if {$at >= 0} {
+            set rule_name [lindex $words [expr {$at + 1}]]
+        }
+        set ndr [$net getNonDefaultRule]
+        if {($ndr eq "NULL" && $rule_name ne "") || ($ndr ne "NULL" && [$ndr getName] ne $rule_name)} {
+            error "metal_wires: net $name: the database's non-default rule differs from the DEF's ($rule_name)"
+        }
         # the statements after ROUTED, each NEW a path of its own
         set paths {}
         set path {}
@@ -96,10 +109,21 @@ proc metal_wires_import {def_file names} {
             if {$layer eq "NULL"} {
                 error "metal_wires: net $name: unknown layer [lindex $path 0]"
             }
-            $encoder newPath $layer ROUTED
+            set i 1
+            if {[lindex $path 1] eq "TAPER" || $ndr eq "NULL"} {
+                $encoder newPath $layer ROUTED
+                if {[lindex $path 1] eq "TAPER"} {
+                    set i 2
+                }
+            } else {
+                set layer_rule [$ndr getLayerRule $layer]
+                if {$layer_rule eq "NULL"} {
+                    error "metal_wires: net $name: rule $rule_name has no rule for [lindex $path 0]"
+                }
+                $encoder newPath $layer ROUTED $layer_rule
+            }
             set x ""
             set y ""
-            set i 1
             while {$i < [llength $path]} {
                 set word [lindex $path $i]
                 if {$word eq "("} {

@@ -79,7 +79,8 @@ $(METAL_RUN)/results/6_final.odb: $(METAL_FROM)/results/6_final.odb $(METAL_SCRI
 	  2>&1 | tee $(METAL_RUN)/logs/6_0_metal_route.log
 	set -o pipefail; cd $(FLOW_HOME) && source $(METAL_RUN)/objects/vars.sh && \
 	  METAL_NETS=$(METAL_WORK)/nets.txt METAL_LOG=$(METAL_RUN)/logs/6_0_metal_patch.txt \
-	  METAL_WIRES=$(METAL_WORK)/routed.def \
+	  METAL_WIRES=$(METAL_WORK)/routed.def METAL_BASE_DEF=$(METAL_WORK)/base.def \
+	  METAL_CHECK_DEF=$(METAL_WORK)/restored.def \
 	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
 	  $(abspath flow/metal_eco.tcl) 2>&1 | tee $(METAL_RUN)/logs/6_0_metal_eco.log
 	cp $(METAL_FROM)/results/6_final.sdc $(METAL_RUN)/results/6_1_fill.sdc
@@ -152,3 +153,34 @@ rehearsal-bench-base: rehearsal-src
 	done; \
 	echo "rehearsal bench on the base: $$failed of $$runs runs fail"; \
 	test $$runs -gt 0 && test $$failed -eq $$runs
+
+# Trial, not a stage: the detailed router's first two passes on the base's
+# final database with nothing changed, once with the clock nets' non-default
+# rules as they are and once with them set aside
+# (flow/metal_route_trial.tcl). The result is the router's report of each,
+# keep/drc.rpt and aside/drc.rpt; the two runs share the route lock.
+ROUTE_TRIAL := $(FLOW_WORK)/metal-route-trial
+ROUTE_TRIAL_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=metal-route-trial \
+	RESULTS_DIR=$(ROUTE_TRIAL)/results LOG_DIR=$(ROUTE_TRIAL)/logs \
+	REPORTS_DIR=$(ROUTE_TRIAL)/reports OBJECTS_DIR=$(ROUTE_TRIAL)/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: metal-route-trial
+metal-route-trial: eco-base
+	rm -rf $(ROUTE_TRIAL)
+	mkdir -p $(ROUTE_TRIAL)/results $(ROUTE_TRIAL)/logs $(ROUTE_TRIAL)/reports $(ROUTE_TRIAL)/objects \
+	  $(ROUTE_TRIAL)/keep $(ROUTE_TRIAL)/aside
+	cp -a $(METAL_FROM)/objects/. $(ROUTE_TRIAL)/objects/
+	cp $(METAL_FROM)/results/6_final.odb $(ROUTE_TRIAL)/results/metal_in.odb
+	cp $(METAL_FROM)/results/6_final.sdc $(ROUTE_TRIAL)/results/metal_in.sdc
+	$(ROUTE_TRIAL_MAKE) vars
+	set -e; for ndr in keep aside; do \
+	  (set -o pipefail; cd $(FLOW_HOME) && source $(ROUTE_TRIAL)/objects/vars.sh && \
+	    TRIAL_OUT=$(ROUTE_TRIAL)/$$ndr TRIAL_NDR=$$ndr \
+	    $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
+	    $(abspath flow/metal_route_trial.tcl) 2>&1 | tee $(ROUTE_TRIAL)/logs/trial_$$ndr.log); \
+	  test -f $(ROUTE_TRIAL)/$$ndr/drc.rpt; \
+	  echo "metal-route-trial: rules $$ndr: $$(grep -c '^violation type' $(ROUTE_TRIAL)/$$ndr/drc.rpt) violations after the router's first passes"; \
+	done
