@@ -11,10 +11,11 @@ decompressor's outputs reach them directly.
 
 Two revisions ship, release 1.0 of both: the base revision (flow variant
 ``base-eco``) and the final RTL drop, which adds quantize on flush (variant
-``quant-eco``). Both are signed off in run r23, one ``make signoff`` from a
-clean checkout. Main adds spare cells to both, signed off in run r26 (one
-clean ``make signoff``, the release bars passing); release 1.1 is not
-declared, and the figures below name the run they come from. Both have the same outline, pins, pin order, macro placement
+``quant-eco``). Release 1.0 of both is signed off in run r23, one ``make
+signoff`` from a clean checkout. Release 1.1 adds spare cells to both,
+signed off in run r26 (one clean ``make signoff``, the release bars
+passing), and a rehearsed metal-only fix (below); the figures below name
+the run they come from. Both have the same outline, pins, pin order, macro placement
 and supply straps, so one integration serves both. What the ports do is
 specified in ``doc/interface.rst``, and this document covers how to place,
 connect and time the block.
@@ -390,6 +391,39 @@ with one early and one late latency and no common-path credit their own
 hold checks read negative (-5.4 ps at SS, -11.5 ps at TT in the base);
 those paths are the test top's and not the block's, and the comparison
 leaves them out.
+
+Metal-only fixes
+----------------
+
+Both revisions carry spare cells in clusters over the whole core (777 in
+the base, 756 in the drop; ``doc/plan.rst``, "Spare cells"), so a fix
+found after tape-out can be wired in metal. The project rehearsed one on
+the base (run r33, ``runs/r33_metal_rehearsal_pass.rst``; not shipped): a
+new state bit with four gates of control logic in the egress unit, taken
+from one cluster (a flip-flop, XNOR2, NAND2, NOR2 and an inverter), 9 nets
+changed, no cell added or moved, and sign-off passing with ``[frozen]``
+holding the base layers, pins, pin order, outline and the M8 and M9
+straps. Its stage (``make rehearsal-metal``) is the pattern for a real fix:
+
+1. ``eco/rehearsal/metal_patch.tcl`` picks the cluster nearest the logic
+   it changes, rewires the spare cells and takes the wires off the nets it
+   changes.
+2. ``flow/metal_route.py`` routes those nets with every other net held as
+   fixed wiring.
+3. ``flow/metal_eco.tcl`` puts that wiring into the base's database and
+   lets the detailed router check every rule there, with the fillers out
+   and the clock nets' non-default rule set aside (run r31: read back, the
+   router finds 25 spacing shortfalls of that rule on the base's own clock
+   wires); then the rule, the clock nets' wiring, the spares' supply pins
+   and the fillers go back as in the base, each checked equal.
+
+A real fix starts from the taped-out release's final database (the
+hand-off's ``pukeko_agg.odb``) and that release's checkout, with its own
+patch in place of the rehearsal's, and is signed off with ``[frozen]``
+against that database as the rehearsal's configuration does
+(``signoff/pukeko_agg_rehearsal.toml``). The timing views and SDCs of the
+fixed block must then be written again (``make handoff``), since the fix
+changes arcs near it.
 
 What was not checked
 --------------------

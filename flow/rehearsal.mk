@@ -184,3 +184,12 @@ metal-route-trial: eco-base
 	  test -f $(ROUTE_TRIAL)/$$ndr/drc.rpt; \
 	  echo "metal-route-trial: rules $$ndr: $$(grep -c '^violation type' $(ROUTE_TRIAL)/$$ndr/drc.rpt) violations after the router's first passes"; \
 	done
+
+# For the run record: the fix's region on the metal-only stage's database,
+# the routed nets bright over the base's wires (scripts/fix_picture.py)
+.PHONY: rehearsal-picture
+rehearsal-picture:
+	mkdir -p $(abspath $(BUILD))/record/rehearsal-metal
+	ODB=$(METAL_RUN)/results/6_final.odb NETS=$(METAL_WORK)/nets.txt \
+	  PNG=$(abspath $(BUILD))/record/rehearsal-metal/fix.png \
+	  openroad -no_splash -exit -python scripts/fix_picture.py

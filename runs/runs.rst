@@ -289,3 +289,30 @@ commit.
      - none (incremental)
      - 0 router markers
      - as the base
+   * - :doc:`r31 <r31_router_on_base>`
+     - 5b54a81 and working tree (by hand); ``make metal-route-trial`` at 9670c64, on r26's base database
+     - trial: the router's first passes on the base's final database, nothing changed: 25 spacing violations on the 12 clock nets with their non-default rule, 0 with it set aside
+     - not timed
+     - not timed
+     - not timed
+     - none (no global route)
+     - 25 router markers (rule kept), 0 (set aside)
+     - as the base
+   * - :doc:`r32 <r32_metal_rehearsal_ndr_aside>`
+     - 5b54a81 and working tree, on r26's base database
+     - rehearsal: clock rule set aside while the router checks; router's first pass 0 violations; sign-off OPEN on goal fix_nets_rerouted (23: the clock nets written back tapered)
+     - +10.3 ps (SS)
+     - 0
+     - +0.7 ps (FF)
+     - none (incremental)
+     - 0 judged, 0 router markers
+     - as the base
+   * - :doc:`r33 <r33_metal_rehearsal_pass>`
+     - 9670c64 (signoff/pending emptied for the second sign-off), on r26's base database
+     - rehearsal: as r32 with the clock nets' wiring put back from the base; SIGNOFF PASS, 11 nets rerouted, no cell added
+     - +10.3 ps (SS)
+     - 0
+     - +0.7 ps (FF)
+     - none (incremental)
+     - 0 judged, 0 router markers
+     - as the base

@@ -48,12 +48,12 @@ pukeko_agg_rehearsal,die_area_um2,30641.3
 pukeko_agg_rehearsal,excepted_endpoints,2
 pukeko_agg_rehearsal,exceptions,5
 pukeko_agg_rehearsal,fix_cells_added,0
-pukeko_agg_rehearsal,fix_nets_rerouted,32
-pukeko_agg_rehearsal,hold_slack_ns,0.000375
+pukeko_agg_rehearsal,fix_nets_rerouted,11
+pukeko_agg_rehearsal,hold_slack_ns,0.000698
 pukeko_agg_rehearsal,max_delays_ns,1.25
 pukeko_agg_rehearsal,period_ns,1.25
 pukeko_agg_rehearsal,power_mw,85.0531
-pukeko_agg_rehearsal,setup_slack_ns,0.01028
+pukeko_agg_rehearsal,setup_slack_ns,0.010253
 pukeko_agg_rehearsal,synth_cells,69562
 pukeko_agg_rehearsal,timed_endpoints,35873
-pukeko_agg_rehearsal,wire_length_um,527870
+pukeko_agg_rehearsal,wire_length_um,527874

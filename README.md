@@ -23,14 +23,12 @@ same file as run r22 (equal MD5).
 
 ## Status
 
-**Release 1.0 (commit e55a1ba) remains the signed-off release. Release 1.1
-is not declared:** its clean run, release bars, hand-off and flat-timing
-run are done, but the rehearsed metal-only ECO misses one of its goals
-after three attempts (below, and `signoff/pending`). Main carries spare
-cells in both revisions (on by default, `SPARE_CELLS ?= 1`), the rehearsal
-revision and its metal-only stage, standalone hand-off SDCs and flat
-timing of a two-engine top. The figures of this section come from runs
-r26 to r30, at the commits they name.
+**Release 1.1 is the commit that adds run r33's record (`git log -1 -- runs/r33_metal_rehearsal_pass.rst`), the signed-off release.** Release
+1.0 (commit e55a1ba) stays buildable from its commit. Release 1.1 adds
+spare cells to both revisions, a rehearsed metal-only ECO, hand-off SDCs
+that stand alone, and flat timing of a two-engine test top (what changed
+is listed under "Release 1.1 against release 1.0" below). The figures of this section come
+from runs r26 and r31 to r33, at the commits they name.
 
 - **Both revisions with spare cells: SIGNOFF PASS in one clean `make
   signoff`** (run r26, `runs/r26_release_signoff.rst`). A fresh clone of
@@ -47,14 +45,16 @@ r26 to r30, at the commits they name.
   again (`runs/signoff.csv` unchanged), the same layout pictures. Base:
   setup +10.3 ps at SS, hold +0.7 ps at FF, 53.6% of the L-shaped core,
   777 spare cells in 37 clusters. Drop: +2.7 ps, +5.7 ps, 54.2%, 756 in
-  36 clusters. The commits after 23be11c change only the rehearsal's
-  stage, the reset simulation's bench option (its default runs as before:
-  `make xcheck` passes again on both revisions at 6193ee4), records and
-  documents; no stage of `make signoff` reads them.
+  36 clusters. The commits from 23be11c to release 1.1 change the
+  rehearsal's stage and trial, the reset simulation's bench option (its
+  default runs as before: `make xcheck` passes again on both revisions at
+  6193ee4), records and documents; at release 1.1, `make flow-status
+  FLOW_VARIANT=base` and `make quant-flow-status` find every stage of both
+  revisions current on r26's build.
 
   ![final layout of the base with spare cells, runs r24 and r26 (the same picture)](runs/img/r24_units.png)
 - **Release bars pass on both configurations** (on r26's databases, from
-  this checkout at 6193ee4, lock and record compared):
+  this checkout at 9670c64, lock and record compared):
 
       SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna, levels, faults
       SIGNOFF PASS pukeko_agg_quant: 31 passed; not applicable: antenna, levels, faults
@@ -68,33 +68,49 @@ r26 to r30, at the commits they name.
   figures as r24; `doc/integration.rst`, "Flat timing in a test top"):
   inside the engines flat hold is not worse than alone at SS, TT or FF
   (base FF +5.4 ps flat, +4.7 ps alone for internal endpoints). The
-  comparison fails in both revisions: the views are up to 46.6 ps
-  optimistic on output hold at SS (the script allows 40), and in the base
-  `in0_ready` misses output hold into an ideally clocked top flip-flop by
-  0.9 ps at FF. The integration notes say what the top must add.
-- **Metal-only ECO rehearsed: every sign-off check passes but one goal.**
-  The rehearsal revision (`eco/rehearsal/`, result bit 143 as a sequence
-  bit; not shipped) is wired from one egress spare cluster (a flip-flop,
-  XNOR2, NAND2, NOR2 and an inverter; 9 nets changed, no cell added).
-  - r25 (`runs/r25_metal_rehearsal.rst`): the 9 nets routed with every
-    other net held as special wiring (2:21, 4.6 GB): sign-off failed on
-    two corner-spacing markers the router had not seen.
-  - r27 (`runs/r27_metal_rehearsal_in_context.rst`): the 9 nets routed in
-    the base's database itself, incrementally (19:05 at 10 threads, 27.8
-    GB): `frozen` (base layers, pins, pin order, outline), `equiv`,
-    `bench`, `routing`, `drc`, `slack` (setup +10.3 ps, hold +0.4 ps) and
-    every other check pass, and the own checks pass, but goal
-    `fix_nets_rerouted` is 32 against at most 12: the router moved 23
-    other nets.
-  - r28 to r30 (`runs/r28_metal_rehearsal_wires_back.rst`,
-    `runs/r30_metal_rehearsal_supply_pins.rst`): the held-wire routing put
-    back into the base's database and checked there; the router's first
-    pass still meets 25 metal-spacing violations on M1 and M2 that
-    sign-off's DRC does not find, with or without fillers and spare supply
-    pins, and clears them by moving nets the fix does not touch.
+  comparison fails in both revisions, and these stay open as what the top
+  must add: the views are up to 46.6 ps optimistic on output hold at SS
+  (the script allows 40), and in the base `in0_ready` misses output hold
+  into an ideally clocked top flip-flop by 0.9 ps at FF.
+- **Metal-only ECO rehearsed: SIGNOFF PASS** (run r33,
+  `runs/r33_metal_rehearsal_pass.rst`). The rehearsal revision
+  (`eco/rehearsal/`, result bit 143 as a sequence bit; not shipped) is
+  wired on r26's base database from one egress spare cluster (a
+  flip-flop, XNOR2, NAND2, NOR2 and an inverter): 9 nets changed, no cell
+  added, every other wire kept. `make rehearsal-signoff NUM_CORES=4
+  ROUTE_CORES=12 SIGNOFF_ARGS=--record` at 9670c64 (with `signoff/pending`
+  emptied) printed
 
-  The miss stands in `signoff/pending` with r27's figure.
+      SIGNOFF PASS pukeko_agg_rehearsal: 30 passed; not applicable: antenna, levels, faults, record
 
+  with `frozen` (base layers, pins, pin order, outline, M8, M9, V7, V8),
+  `equiv`, `bench` and `goals` (`fix_cells_added` 0, `fix_nets_rerouted`
+  11 of at most 12) passing, setup +10.3 ps and hold +0.7 ps as in the
+  base, and the own checks passing. The stage took 8:21 at 12 threads
+  (26.6 GB), of which the router 6:50. Earlier attempts: r25 (the other nets held as special wiring:
+  two corner-spacing markers), r27 (routed in the base's database: 32 nets
+  moved), r28 to r30 (the held wiring put back: the router's first pass met
+  25 spacing violations). Run r31 found that those 25 are on the 12 clock
+  nets with the clock tree's non-default rule, on the base's database
+  with nothing changed, and none with the rule set aside; runs r32 and
+  r33 set it aside while the router works and put those nets' wiring back
+  from the base after.
+
+  ![the rehearsal's fix, run r33: the 9 routed nets bright by layer over the base's wires, the spare cells used filled](runs/img/r33_fix.png)
+
+**Release 1.1 against release 1.0:**
+- Spare cells in both revisions (`doc/plan.rst`, "Spare cells"), placed by
+  a global placement hook, with the ECO stage joining their supply pins.
+  They cost margin: base setup at SS +13.7 ps (r23) to +10.3 ps (r26), hold
+  at FF +5.0 to +0.7 ps; drop +12.7 to +2.7 ps and +5.3 to +5.7 ps;
+  utilization 53.0% to 53.6% of the L-shaped core.
+- The hand-off carries one standalone SDC per mode and corner
+  (`scripts/handoff_sdc.tcl`), and `make handoff-sdc-check` compares them
+  with sign-off.
+- `make flat-timing` times a two-engine test top flat and with the views.
+- The rehearsal revision (`eco/rehearsal/`) and its metal-only stage
+  (`flow/metal_eco.tcl` and its helpers), with `make rehearsal-signoff`.
+- `scripts/reset_xcheck.sh --testbench` (its default unchanged).
 
 **Release 1.0 is commit e55a1ba.** One `make signoff NUM_CORES=8
 ROUTE_CORES=12 SIGNOFF_ARGS=--record` from a fresh clone of that commit,
@@ -188,31 +204,42 @@ the hand-off views of both revisions (r23) and the integration notes
 signed off in one clean `make signoff` (r26) with the release bars of both
 configurations passing; the hand-off's standalone SDCs, checked against
 sign-off's slack; flat timing of a test top of two engines; the rehearsal
-revision with its metal-only stage, all of whose sign-off checks pass but
-one goal (r27).
+revision with its metal-only stage, signed off (r33).
 
 What is open:
 - The ECO's detailed route still works over the whole die in its first
   two passes; an ECO that reroutes a few dozen to 173 nets takes 16 to 19
   minutes at 12 threads (r23: 16:33 of detailed routing for 173 nets, of
   which 11:45 in the two whole-die passes), not the few minutes aimed at.
+  The rehearsal's way (the changed nets routed with every other net held,
+  then checked by the router in the full database) was not taken into the
+  ECO stage: the held routing of the base ECO's 50 nets kept one violation
+  for over 40 passes in r25's trial (`make eco-held-trial`), the router's check of the result is itself
+  one pass over the whole die (4:45 of the rehearsal stage's 8:21 in r33), and a
+  changed ECO stage changes both revisions' signed-off databases, which
+  needs a new clean run of both.
   Two `make signoff` runs on one machine must not overlap their detailed
   routes: the lock holds within one build folder only (r20 lost the drop's
   ECO to the memory killer that way).
+- The rehearsal's stage sets the clock nets' non-default rule (twice the
+  spacing) aside while the router checks the fix, so the fix's new wires
+  are held to the LEF's spacing from the clock wires, as sign-off holds
+  them. With the rule kept (r28 to r30), the router's first pass on the
+  same wiring found 25 violations, as many as on the base alone (r31), so
+  the fix adds no shortfall of that rule; this rests on the count, not on
+  comparing the two sets. Of the 11 nets that sign-off counts as rerouted
+  in r33, 2 (`net1163`, `result_data[51]`) keep the base's wiring with one
+  patch added to each by the router (4 by 18 nm, on M2 and M3, beside the
+  fix's new wires).
+- Why the router finds those 25 on a database that it wrote clean was not
+  traced into its source (r31: the markers sit where it tapers the clock
+  nets at their pins).
 - The mutants count has no margin of its own: 27 of 30 needs the prover to
   show at least one of two redundant mutants (`!sweep_active` in
   `sweep_done`, `!current.empty` in `total_moves_right`) equivalent within
   its 20 s of CPU. CI runs the function checks before placement with cores
   of their own for that reason (r18). The other survivors change no output
   by our reasoning (`tb/README.rst`).
-- Release 1.1 (not declared): the rehearsal's goal `fix_nets_rerouted`
-  (32 in r27, at most 12; `signoff/pending`). The router, run
-  incrementally on the base's final database, meets 25 metal-spacing
-  violations on M1 and M2 away from the fix that sign-off's DRC does not
-  find (the ECO stage's router meets the same kind and clears them too),
-  and moves other nets to clear them; routing with the rest held as
-  special wiring keeps them but misses corner spacing against held wires.
-  Not traced further: where the 25 lie and why the router sees them.
 - Flat timing (r24, r26): the views' output-hold optimism at SS (46.4 and
   46.6 ps against the 40 ps that `scripts/flat_compare.tcl` allows) and
   `in0_ready`'s output hold of -0.9 ps at FF into a top flip-flop clocked
@@ -294,7 +321,9 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make handoff FLOW_VARIANT=V` | hand-off views of V-eco into `build/handoff/`: GDS, database, abstract LEF, Liberty at SS, TT and FF (estimates), netlists, SPEF per corner, a standalone SDC per mode and corner, pin order |
 | `make handoff-sdc-check FLOW_VARIANT=V` | each standalone SDC of the hand-off read on the final database with its SPEF, worst setup and hold against sign-off's within 1 ps (`HANDOFF_TIMING` names the sign-off run's timing folder) |
 | `make flat-timing FLOW_VARIANT=V` | the test top of two engines (`tests/cases/flat_top/flat_top.v`, from `make flat-top`) timed in sta at SS, TT and FF, flat from netlist and SPEF in func and shift and with the Liberty views in func, compared with sign-off's block-alone figures and between the two (`scripts/flat_compare.tcl`) |
-| `make rehearsal-synth`, `rehearsal-metal`, `rehearsal-signoff` | the rehearsal of a metal-only fix (`eco/rehearsal/`, not shipped): patched copy and its synthesis, the metal-only ECO stage on the base's final database (spares rewired by `eco/rehearsal/metal_patch.tcl`, the changed nets routed with the rest held by `flow/metal_route.py`, that wiring put back and checked by the router in the base's database by `flow/metal_eco.tcl`), and its sign-off with `signoff/pukeko_agg_rehearsal.toml` |
+| `make rehearsal-synth`, `rehearsal-metal`, `rehearsal-signoff` | the rehearsal of a metal-only fix (`eco/rehearsal/`, not shipped): patched copy and its synthesis, the metal-only ECO stage on the base's final database (spares rewired by `eco/rehearsal/metal_patch.tcl`, the changed nets routed with the rest held by `flow/metal_route.py`, that wiring put back and checked by the router in the base's database with the clock nets' non-default rule set aside, then their rule and wiring put back, by `flow/metal_eco.tcl`), and its sign-off with `signoff/pukeko_agg_rehearsal.toml` |
+| `make metal-route-trial` | a trial, not a stage: the detailed router's first passes on the base's final database with nothing changed, with the clock nets' non-default rule kept and set aside (`flow/metal_route_trial.tcl`; run r31) |
+| `make rehearsal-picture` | the fix's region on the metal-only stage's database, routed nets bright (`scripts/fix_picture.py`), into `build/record/rehearsal-metal/` |
 | `make rehearsal-bench-base` | the rehearsal's bench on the base's RTL; every run must fail |
 | `make spare-report FLOW_VARIANT=V` | spare cells per unit on V's final database, each present, unused ones tied (`scripts/spare_cells_report.tcl`) |
 | `make eco-held-trial` | a trial, not a stage: the base's ECO nets routed again with every other wire held as before the ECO |
