@@ -2,8 +2,11 @@ r33: the rehearsal's metal-only ECO signed off
 ==============================================
 
 Fifth attempt at the rehearsal's metal-only ECO, on run r26's base
-database, from the main checkout at commit 9670c64 with ``build`` linked
-to run r26's build folder::
+database, from the main checkout with ``build`` linked to run r26's build
+folder. The stage ran from the working tree with its files as committed in
+9670c64 (the commit was made while the sign-off ran); the second sign-off
+below ran at 9670c64 with ``signoff/pending`` emptied, as committed in
+6ab332d::
 
   make rehearsal-signoff NUM_CORES=4 ROUTE_CORES=12 SIGNOFF_ARGS=--record
 

@@ -23,12 +23,13 @@ same file as run r22 (equal MD5).
 
 ## Status
 
-**Release 1.1 is the commit that adds run r33's record (`git log -1 -- runs/r33_metal_rehearsal_pass.rst`), the signed-off release.** Release
-1.0 (commit e55a1ba) stays buildable from its commit. Release 1.1 adds
-spare cells to both revisions, a rehearsed metal-only ECO, hand-off SDCs
-that stand alone, and flat timing of a two-engine test top (what changed
-is listed under "Release 1.1 against release 1.0" below). The figures of this section come
-from runs r26 and r31 to r33, at the commits they name.
+**Release 1.1 is commit 6ab332d, the signed-off release.** Release 1.0
+(commit e55a1ba) stays buildable from its commit. Release 1.1 adds spare
+cells to both revisions, a rehearsed metal-only ECO, hand-off SDCs that
+stand alone, and flat timing of a two-engine test top (listed under
+"Release 1.1 against release 1.0" below). Commits after 6ab332d change the
+README and run records only. The figures of this section come from runs
+r26 and r31 to r33, at the commits they name.
 
 - **Both revisions with spare cells: SIGNOFF PASS in one clean `make
   signoff`** (run r26, `runs/r26_release_signoff.rst`). A fresh clone of
@@ -53,8 +54,18 @@ from runs r26 and r31 to r33, at the commits they name.
   revisions current on r26's build.
 
   ![final layout of the base with spare cells, runs r24 and r26 (the same picture)](runs/img/r24_units.png)
+- **Run r34 repeated the clean run at 9670c64:** a fresh clone with an
+  empty `build/` ran `make signoff NUM_CORES=8 ROUTE_CORES=12
+  SIGNOFF_ARGS=--record` without a stop (3 h 32 min beside other runs,
+  30.2 GB peak) and printed `base: SIGNOFF PASS pukeko_agg: 28 passed` and
+  `quant: SIGNOFF PASS pukeko_agg_quant: 29 passed`. Its record file was
+  not written in the time left; its log is not committed.
 - **Release bars pass on both configurations** (on r26's databases, from
-  this checkout at 9670c64, lock and record compared):
+  this checkout at 9670c64, lock and record compared). At 6ab332d the base's
+  bar passed again (30 passed); the drop's bar there ended `SIGNOFF FAIL
+  ... failed: routing` because its routing check's OpenROAD was killed by
+  the memory killer (exit -9) beside the clean run r34, with 30 other checks
+  passing; it was not run again. At 9670c64:
 
       SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna, levels, faults
       SIGNOFF PASS pukeko_agg_quant: 31 passed; not applicable: antenna, levels, faults
@@ -87,8 +98,8 @@ from runs r26 and r31 to r33, at the commits they name.
   `equiv`, `bench` and `goals` (`fix_cells_added` 0, `fix_nets_rerouted`
   11 of at most 12) passing, setup +10.3 ps and hold +0.7 ps as in the
   base, and the own checks passing. The stage took 8:21 at 12 threads
-  (26.6 GB), of which the router 6:50. Earlier attempts: r25 (the other nets held as special wiring:
-  two corner-spacing markers), r27 (routed in the base's database: 32 nets
+  (26.6 GB), of which the router 6:50. Earlier attempts: r25 (the other
+  nets held as special wiring: two corner-spacing markers), r27 (routed in the base's database: 32 nets
   moved), r28 to r30 (the held wiring put back: the router's first pass met
   25 spacing violations). Run r31 found that those 25 are on the 12 clock
   nets with the clock tree's non-default rule, on the base's database
