@@ -367,22 +367,20 @@ if {![design_is_routed]} {
 
 log_cmd filler_placement $::env(FILL_CELLS)
 
-# global_connect skips dont_touch cells (ODB-0383), so the spare gates and
-# ties, which the global placement hook made dont_touch, get their supply
-# pins here: in run r24 sign-off's grid check found 1,406 of their pins on
-# no net. Their dont_touch is set again after.
-set untouched {}
+# Supply pins of the cells added here. The spare cells got theirs at
+# insertion, before they were made dont_touch, which global_connect skips.
+global_connect
+set unconnected 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend untouched $inst
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
   }
 }
-global_connect
-foreach inst $untouched {
-  $inst setDoNotTouch 1
+if {$unconnected > 0} {
+  error "eco: $unconnected supply pins on no net"
 }
-puts "eco: supply pins connected on [llength $untouched] dont_touch cells too"
 
 check_placement -verbose
 

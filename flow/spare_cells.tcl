@@ -185,6 +185,8 @@ set clock [[$block findBTerm core_clk] getNet]
 set total 0
 set index 0
 set per_unit {}
+set tie_nets {}
+set spare_cells {}
 foreach cluster $clusters {
     lassign $cluster x0 y0 unit
     set prefix [format "spare_%02d" $index]
@@ -197,7 +199,6 @@ foreach cluster $clusters {
     [$tie findITerm L] connect $tie_net
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
-    $tie setDoNotTouch 1
     set x [expr {$x + [[$tie getMaster] getWidth] + $site_width}]
     set cells [list $tie]
 
@@ -222,25 +223,46 @@ foreach cluster $clusters {
             }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
-            if {$kind ne "flop"} {
-                $inst setDoNotTouch 1
-            }
             set x [expr {$x + [$master getWidth] + $site_width}]
             lappend cells $inst
         }
     }
-    $tie_net setDoNotTouch 1
+    lappend tie_nets $tie_net
 
     foreach inst $cells {
         set box [$inst getBBox]
         puts $report [format "%d {%s} %.3f %.3f %s %s" $index $unit [ord::dbu_to_microns [$box xMin]] \
             [ord::dbu_to_microns [$box yMin]] [$inst getName] [[$inst getMaster] getName]]
     }
+    lappend spare_cells {*}$cells
     dict incr per_unit $unit [llength $cells]
     incr total [llength $cells]
     incr index
 }
 close $report
+
+# Supply pins, then dont_touch on the gates, ties and tie nets
+# global_connect skips dont_touch cells (ODB-0383), so the spares are joined
+# to VDD and VSS before they are marked. The flip-flops stay free for the
+# tree builder.
+global_connect
+set unconnected 0
+foreach inst $spare_cells {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+    if {![string match *SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+if {$unconnected > 0} {
+    error "spare cells: $unconnected supply pins on no net"
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
 
 # Per-unit summary
 puts "spare cells: $total in $index clusters"

@@ -12,6 +12,7 @@ module agg_dispatch #(
 ) (
   input logic clk,
   input logic rst,
+  input logic scan_en,
 
   input logic [1:0] accepted,
   input logic [1:0][1:0] skid_valid,
@@ -266,8 +267,32 @@ module agg_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    tag_line <= {tag_line[TAG_STAGES-2:0], tag_issue};
+  // Each tag register is clocked only when a tag may enter it. The first one
+  // opens while either head holds a result record, a wider condition than the
+  // issue, which settles too late for the gate.
+  logic [TAG_STAGES-1:0] tag_load;
+
+  assign tag_load = {tag_valid[TAG_STAGES-2:0], |head_result};
+
+  for (genvar t = 0; t < TAG_STAGES; t++) begin : g_tag_stage
+    logic tag_clk;
+
+    agg_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (tag_load[t]),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    if (t == 0) begin : g_first
+      always_ff @(posedge tag_clk) begin
+        tag_line[t] <= tag_issue;
+      end
+    end else begin : g_next
+      always_ff @(posedge tag_clk) begin
+        tag_line[t] <= tag_line[t-1];
+      end
+    end
   end
 
   assign flush_tag.valid = tag_valid[TAG_STAGES-1];

@@ -4,6 +4,7 @@
 module agg_egress (
   input logic clk,
   input logic rst,
+  input logic scan_en,
   input logic result_valid,
   input logic [143:0] result_data,
   output logic res_valid,
@@ -50,7 +51,18 @@ module agg_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The output register's clock runs while a result waits on either side of
+  // it. Its loads are a subset of those edges, so the select stays.
+  logic output_clk;
+
+  agg_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (result_valid | res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (from_store) begin
       res_data <= store[read_pointer];
     end else if (to_output) begin
@@ -75,9 +87,19 @@ module agg_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (to_store) begin
-      store[write_pointer] <= result_data;
+  // One clock gate per entry, open only at the edge that writes it
+  for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    agg_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (to_store & (write_pointer == POINTER_BITS'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[e] <= result_data;
     end
   end
 

@@ -9,6 +9,7 @@ module agg_flush #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
   input  agg_pkg::flush_tag_t tag,
   input  logic [LANES*256-1:0] lane_totals,
   output logic result_valid,
@@ -33,9 +34,25 @@ module agg_flush #(
     rst_q <= rst;
   end
 
+  // Stage clocks. Each stage is clocked only at the edges that load it, and
+  // its registers hold while the stage is empty.
+  logic [6:1] stage_load;
+  logic [6:1] stage_clk;
+
+  assign stage_load = {stage_valid, tag.valid};
+
+  for (genvar k = 1; k <= 6; k++) begin : g_stage_gate
+    agg_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
   // F1: arrival
 
-  // An idle or error tag selects no lane, so F1 loads zeros and the datapath stays quiet.
+  // An error tag selects no lane, so F1 loads zeros.
   logic [LANES-1:0] lane_select;
   total_t selected_total;
 
@@ -67,6 +84,9 @@ module agg_flush #(
     end else begin
       stage_valid[1] <= tag.valid;
     end
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     stage_context[1].error <= tag.error;
     stage_context[1].group <= tag.group;
     stage_context[1].opcode <= tag.opcode;
@@ -135,6 +155,9 @@ module agg_flush #(
     end else begin
       stage_valid[2] <= stage_valid[1];
     end
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     stage_context[2] <= stage_context[1];
     f2_digit <= true_digit[155:0];
     f2_negative <= (true_digit[159:156] == 4'd9);
@@ -223,6 +246,9 @@ module agg_flush #(
     end else begin
       stage_valid[3] <= stage_valid[2];
     end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     stage_context[3] <= stage_context[2];
     f3_magnitude <= magnitude;
     f3_count <= magnitude_count;
@@ -329,6 +355,9 @@ module agg_flush #(
     end else begin
       stage_valid[4] <= stage_valid[3];
     end
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
     stage_context[4] <= stage_context[3];
     f4_kept <= kept;
     f4_round_digit <= round_digit;
@@ -422,6 +451,9 @@ module agg_flush #(
     end else begin
       stage_valid[5] <= stage_valid[4];
     end
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
     stage_context[5] <= stage_context[4];
     f5_rounded <= rounded;
     f5_exponent <= rounded_exponent;
@@ -515,6 +547,9 @@ module agg_flush #(
     end else begin
       result_valid <= stage_valid[5];
     end
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
     result_data[127:0] <= result_error ? 128'd0 : encoded;
     result_data[136:128] <= stage_context[5].group;
     result_data[138:137] <= stage_context[5].opcode;

@@ -91,6 +91,28 @@ module agg_lane
     .gated_clk   (gated_clk)
   );
 
+  // The S0 and read-stage registers have gates of their own. S0 is clocked
+  // while a head holds a record for this lane, and the read stage when S0
+  // holds one. The macros, S1, WB and the write-through register stay on the
+  // lane gate, so the write-through register sees every edge that writes
+  // the macros.
+  logic s0_clk;
+  logic read_clk;
+
+  agg_clock_gate u_s0_gate (
+    .clk         (clk),
+    .enable      (head_for_lane),
+    .test_enable (scan_en),
+    .gated_clk   (s0_clk)
+  );
+
+  agg_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (s0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // S0 issue register
 
   logic [1:0] s0_opcode;
@@ -102,7 +124,7 @@ module agg_lane
   logic [5:0] s0_digit_count;
   logic [4*COEF_DIGITS-1:0] s0_coefficient;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge s0_clk) begin
     s0_opcode <= issue_operand.opcode;
     s0_address <= issue_operand.group[6:0];
     s0_sign <= issue_operand.sign;
@@ -142,7 +164,7 @@ module agg_lane
   logic read_forward;
   logic read_forward_wb;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge read_clk) begin
     read_opcode <= s0_opcode;
     read_address <= s0_address;
     read_sign <= s0_sign;

@@ -104,6 +104,7 @@ module pukeko_agg #(
   ) u_dispatch (
     .clk(core_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .accepted(accepted),
     .skid_valid(skid_valid),
     .skid_group(skid_group),
@@ -148,6 +149,7 @@ module pukeko_agg #(
   ) u_flush (
     .clk(core_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .tag(flush_tag),
     .lane_totals(lane_totals),
     .result_valid(result_valid),
@@ -157,6 +159,7 @@ module pukeko_agg #(
   agg_egress u_egress (
     .clk(core_clk),
     .rst(rst),
+    .scan_en(scan_en),
     .result_valid(result_valid),
     .result_data(result_data),
     .res_valid(res_valid),
