@@ -278,3 +278,4 @@ do-eco:
 -include flow/quant.mk
 -include flow/rehearsal.mk
 -include flow/handoff.mk
+-include flow/power.mk

@@ -92,3 +92,17 @@ reason = "scan flip-flops and chains are stitched after placement; scan_out is t
 [[rebuilt]]
 committed = "signoff/reference/pukeko_agg.lef"
 built = "$run/results/pukeko_agg.lef"
+
+# power of the block's own logic and clock tree on the whole workload run at
+# TT: 80% of release 1.1's 20.18 mW. The macros' figure is their view's
+# estimate and stays outside the target.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.1
+
+# hold at FF in func and shift, with room for the difference between a block
+# alone and the block in a chip top
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
