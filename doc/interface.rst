@@ -166,8 +166,8 @@ With ``scan_en`` high, every flip-flop shifts on ``core_clk`` (driven at up
 to 100 MHz by the chip's test clock controller) along one of eight chains,
 from ``scan_in[k]`` to ``scan_out[k]``. The chains invert at every scan
 flip-flop, whose only output is inverted, so a shifted pattern comes out
-complemented after an odd number of stages. The per-lane clock gates pass
-the clock whenever ``scan_en`` is high.
+complemented after an odd number of stages. Every clock gate passes the
+clock whenever ``scan_en`` is high.
 
 
 Revision with quantize (final RTL drop)

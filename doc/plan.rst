@@ -372,14 +372,25 @@ which every register resets synchronously. ASAP7's scan flip-flops have no
 asynchronous reset, which is why the reset is synchronous. Each unit
 re-registers the reset to keep its fanout short.
 
-Each lane has its own clock gate (``agg_clock_gate``, an ``ICGx1`` cell) for
-its datapath flip-flops and its four macros. The enable comes from ungated
-flip-flops: a record in any lane stage, a valid I1 head on either stream for
-this lane, reset, or the clear sweep. The lane's stage valid bits are
-therefore clocked by the free clock. The gate's test enable is ``scan_en``,
-so every flip-flop shifts in ``shift``.
+Registers that hold still most of the time sit behind clock gates
+(``agg_clock_gate``, an ``ICGx1`` cell), 35 in all. Each lane has a gate for
+its S1, write-back and write-through registers and its four macros, opened
+by a record in any lane stage, a valid I1 head on either stream for this
+lane, reset, or the clear sweep. The lane's S0 registers have a gate of
+their own, open while either head holds a record for the lane, and its
+read-stage registers one that opens when S0 holds a record. Each flush
+stage (F1 to F6) is clocked only at the edge that loads it, and so is each
+flush-tag register in dispatch, whose first gate opens while either head
+holds a flush or error record. The result FIFO has one gate per store
+entry, open only at the edge that writes that entry, and one for its
+output register, open while a result is valid at its input or output.
+Every enable comes from ungated flip-flops, the stage valid bits among
+them, or from the same cycle's load condition. It is never a registered
+copy of a load condition, which would open the clock one edge late. Every
+gate's test enable is ``scan_en``, so every flip-flop shifts in ``shift``.
+In capture a flip-flop behind a closed gate holds its value.
 
-The clock tree has a short root to the three clock gates and the free
+The clock tree has a short root to the clock gates and the free
 registers' tree, and one tree below each gate. It is built of BUFx12 cells
 with clusters of at most 20 um, and is estimated on M5 wires. The tree
 builder would put the macros on a tree of their own, clocked ahead of the
@@ -517,9 +528,9 @@ placement and ahead of scan stitching, and detailed placement legalizes
 them with the rest. Every input of a gate is tied to its cluster's tie
 cell, and gates, ties and tie nets are dont_touch, so that no repair
 resizes, moves or removes them. OpenROAD's ``global_connect`` skips
-dont_touch cells, so the ECO stage joins their supply pins to VDD and VSS
-with the dont_touch lifted for that one command (run r24 found them on no
-net). The flip-flops are left free, because the
+dont_touch cells, so the hook joins every spare's supply pins to VDD and
+VSS before it marks them, and stops if a pin is left on no net (run r24
+found 1,406 on no net when the marks came first). The flip-flops are left free, because the
 tree builder stops on a dont_touch register (ODB-0370). Their D is tied
 low and their clock pin is on ``core_clk``, so the tree reaches them and a
 fix that needs a register has a clocked one nearby.

@@ -275,6 +275,21 @@ do-eco:
 	$(ECO_MAKE) do-6_report do-gds
 	@$(call stage_stamp,record,eco)
 
+# Release bars of both revisions on their signed-off databases, with the lock
+# compared. Each takes the routing lock, since its routing check needs about
+# 9 GB and must never run beside a detailed route or an ECO (a drop's bar was
+# lost to the memory killer that way), and the two run one after the other.
+RELEASE_OUT = $(BUILD)/release
+
+.PHONY: release-bars
+release-bars:
+	status=0; \
+	$(ROUTE_LOCK) signoff run signoff/pukeko_agg.toml --release -j $(NUM_CORES) \
+	  -D run=$(FLOW_WORK)/base-eco --out $(RELEASE_OUT)/base || status=1; \
+	$(ROUTE_LOCK) signoff run signoff/pukeko_agg_quant.toml --release -j $(NUM_CORES) \
+	  --out $(RELEASE_OUT)/quant || status=1; \
+	exit $$status
+
 -include flow/quant.mk
 -include flow/rehearsal.mk
 -include flow/handoff.mk
