@@ -42,6 +42,7 @@ $(BUILD)/sim/Vpukeko_agg_tb: $(RTL) $(MODELS) $(BENCH)
 
 cases:
 	python3 tests/gen_cases.py
+	python3 tests/directed/write_through_cases.py
 
 # Directed test of the write-through register in Icarus, on the RTL and on the
 # synthesized netlist. The kit has cell models for RVT only, so the netlist
