@@ -226,6 +226,16 @@ if {$joined != 24} {
 # this stage.
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
+
+# Output hold margin, for the flow only
+# The SDC gives every output a hold budget of 0 from the mean clock arrival,
+# which leaves nothing for the hold time of the flip-flop outside. In run r26
+# in0_ready missed hold by 0.9 ps at FF into a top flip-flop clocked at that
+# arrival. The flow holds every output 10 ps above the budget, while sign-off
+# reads the committed SDC. The outputs keep the SDC's own reference pin,
+# because a new one would replace their -max delays as well.
+set output_hold_margin 10
+set_output_delay {*}$outside -min [expr {-$output_hold_margin}] [all_outputs]
 estimate_parasitics -placement
 report_clock_skew
 
