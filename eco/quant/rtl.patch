@@ -1,5 +1,5 @@
 diff --git a/rtl/agg_dispatch.sv b/rtl/agg_dispatch.sv
-index 0365cda..533eef7 100644
+index c634161..d79d055 100644
 --- a/rtl/agg_dispatch.sv
 +++ b/rtl/agg_dispatch.sv
 @@ -4,9 +4,9 @@
@@ -15,7 +15,7 @@ index 0365cda..533eef7 100644
  module agg_dispatch #(
    parameter int LANES = 3
  ) (
-@@ -75,6 +75,11 @@ module agg_dispatch #(
+@@ -76,6 +76,11 @@ module agg_dispatch #(
    logic first_stream;
    logic second_stream;
    logic [1:0] mode_write;
@@ -27,7 +27,7 @@ index 0365cda..533eef7 100644
  
    flush_tag_t tag_issue;
    logic [TAG_STAGES-1:0] tag_valid;
-@@ -248,6 +253,38 @@ module agg_dispatch #(
+@@ -249,6 +254,38 @@ module agg_dispatch #(
      end
    end
  
@@ -66,7 +66,7 @@ index 0365cda..533eef7 100644
    // flush tag delay line
    assign result_stream = head_issue[1] & head_result[1];
    assign tag_issue.valid = result_issue;
-@@ -256,6 +293,8 @@ module agg_dispatch #(
+@@ -257,6 +294,8 @@ module agg_dispatch #(
    assign tag_issue.group = head[result_stream].group;
    assign tag_issue.opcode = head[result_stream].opcode;
    assign tag_issue.mode = mode;
@@ -75,7 +75,7 @@ index 0365cda..533eef7 100644
  
    // only the valid bits are reset
    always_ff @(posedge clk) begin
-@@ -276,5 +315,7 @@ module agg_dispatch #(
+@@ -301,5 +340,7 @@ module agg_dispatch #(
    assign flush_tag.group = tag_line[TAG_STAGES-1].group;
    assign flush_tag.opcode = tag_line[TAG_STAGES-1].opcode;
    assign flush_tag.mode = tag_line[TAG_STAGES-1].mode;
@@ -84,7 +84,7 @@ index 0365cda..533eef7 100644
  
  endmodule
 diff --git a/rtl/agg_flush.sv b/rtl/agg_flush.sv
-index 3e5910e..7ea038c 100644
+index c2fafb8..74650d8 100644
 --- a/rtl/agg_flush.sv
 +++ b/rtl/agg_flush.sv
 @@ -1,9 +1,11 @@
@@ -102,7 +102,7 @@ index 3e5910e..7ea038c 100644
  module agg_flush #(
    parameter int LANES = 3
  ) (
-@@ -23,11 +25,12 @@ module agg_flush #(
+@@ -24,11 +26,12 @@ module agg_flush #(
      logic [8:0] group;
      logic [1:0] opcode;
      logic [2:0] mode;
@@ -117,7 +117,23 @@ index 3e5910e..7ea038c 100644
  
    always_ff @(posedge clk) begin
      rst_q <= rst;
-@@ -60,6 +63,7 @@ module agg_flush #(
+@@ -36,12 +39,12 @@ module agg_flush #(
+ 
+   // Stage clocks. Each stage is clocked only at the edges that load it, and
+   // its registers hold while the stage is empty.
+-  logic [6:1] stage_load;
+-  logic [6:1] stage_clk;
++  logic [7:1] stage_load;
++  logic [7:1] stage_clk;
+ 
+   assign stage_load = {stage_valid, tag.valid};
+ 
+-  for (genvar k = 1; k <= 6; k++) begin : g_stage_gate
++  for (genvar k = 1; k <= 7; k++) begin : g_stage_gate
+     agg_clock_gate u_clock_gate (
+       .clk         (clk),
+       .enable      (stage_load[k]),
+@@ -77,6 +80,7 @@ module agg_flush #(
    logic f1_negzero;
    logic f1_poszero;
    logic f1_empty;
@@ -125,7 +141,7 @@ index 3e5910e..7ea038c 100644
  
    always_ff @(posedge clk) begin
      if (rst_q) begin
-@@ -71,6 +75,8 @@ module agg_flush #(
+@@ -91,6 +95,8 @@ module agg_flush #(
      stage_context[1].group <= tag.group;
      stage_context[1].opcode <= tag.opcode;
      stage_context[1].mode <= tag.mode;
@@ -134,7 +150,7 @@ index 3e5910e..7ea038c 100644
      f1_digit <= selected_total.digit;
      f1_carry <= selected_total.carry;
      f1_exponent <= selected_total.exponent;
-@@ -128,6 +134,14 @@ module agg_flush #(
+@@ -148,6 +154,14 @@ module agg_flush #(
    logic f2_inf;
    logic f2_inf_negative;
    logic f2_zero_negative;
@@ -149,7 +165,7 @@ index 3e5910e..7ea038c 100644
  
    always_ff @(posedge clk) begin
      if (rst_q) begin
-@@ -144,6 +158,8 @@ module agg_flush #(
+@@ -167,6 +181,8 @@ module agg_flush #(
      f2_inf <= f1_pinf | f1_ninf;
      f2_inf_negative <= f1_ninf;
      f2_zero_negative <= (f1_negzero & ~f1_empty) | ((stage_context[1].mode == MODE_TOWARD_NEGATIVE) & ~f1_poszero);
@@ -158,7 +174,7 @@ index 3e5910e..7ea038c 100644
    end
  
    // F3: magnitude and digit count
-@@ -216,6 +232,19 @@ module agg_flush #(
+@@ -239,6 +255,19 @@ module agg_flush #(
    logic f3_inf;
    logic f3_inf_negative;
    logic f3_zero_negative;
@@ -178,7 +194,7 @@ index 3e5910e..7ea038c 100644
  
    always_ff @(posedge clk) begin
      if (rst_q) begin
-@@ -233,57 +262,69 @@ module agg_flush #(
+@@ -259,57 +288,69 @@ module agg_flush #(
      f3_inf <= f2_inf;
      f3_inf_negative <= f2_inf_negative;
      f3_zero_negative <= f2_zero_negative;
@@ -274,7 +290,7 @@ index 3e5910e..7ea038c 100644
    for (genvar i = 0; i < 39; i++) begin : g_magnitude_nine
      assign magnitude_nine[i] = (f3_magnitude[4*i +: 4] == 4'd9);
    end
-@@ -299,19 +340,19 @@ module agg_flush #(
+@@ -325,19 +366,19 @@ module agg_flush #(
  
    assign all_nines = lower_nine[f3_count];
  
@@ -300,18 +316,13 @@ index 3e5910e..7ea038c 100644
    logic [13:0] f4_exponent;
    logic [13:0] f4_exponent_next;
    logic f4_exponent_high;
-@@ -323,6 +364,8 @@ module agg_flush #(
-   logic f4_inf_negative;
-   logic f4_zero_negative;
+@@ -357,22 +398,29 @@ module agg_flush #(
+     end
+   end
  
 +  // With quantize on the result takes the target exponent, and a target below the total's exponent
 +  // is handled as the exponent limit is without it.
-   always_ff @(posedge clk) begin
-     if (rst_q) begin
-       stage_valid[4] <= 1'b0;
-@@ -330,20 +373,25 @@ module agg_flush #(
-       stage_valid[4] <= stage_valid[3];
-     end
+   always_ff @(posedge stage_clk[4]) begin
      stage_context[4] <= stage_context[3];
 -    f4_kept <= kept;
 -    f4_round_digit <= round_digit;
@@ -344,7 +355,7 @@ index 3e5910e..7ea038c 100644
      f4_negative <= f3_negative;
      f4_nan <= f3_nan;
      f4_inf <= f3_inf;
-@@ -351,64 +399,73 @@ module agg_flush #(
+@@ -380,64 +428,73 @@ module agg_flush #(
      f4_zero_negative <= f3_zero_negative;
    end
  
@@ -368,8 +379,7 @@ index 3e5910e..7ea038c 100644
 -  logic exponent_high;
 -  logic fits;
 +  logic [33:0] kept_nine;
- 
--  assign round_nonzero = (f4_round_digit != 4'd0) | f4_sticky;
++
 +  always_comb begin
 +    fine = f4_digit;
 +    for (int level = 2; level >= 0; level--) begin
@@ -393,7 +403,8 @@ index 3e5910e..7ea038c 100644
 +      fine_sticky = fine_sticky | (low_nonzero[i] & (f4_fine_count > 3'(i)));
 +    end
 +  end
-+
+ 
+-  assign round_nonzero = (f4_round_digit != 4'd0) | f4_sticky;
 +  assign sticky = f4_sticky | fine_sticky;
 +  assign round_nonzero = (round_digit != 4'd0) | sticky;
  
@@ -459,9 +470,9 @@ index 3e5910e..7ea038c 100644
    logic [5:0] f5_pad;
    logic f5_negative;
    logic f5_nan;
-@@ -423,12 +480,19 @@ module agg_flush #(
-       stage_valid[5] <= stage_valid[4];
-     end
+@@ -455,12 +512,19 @@ module agg_flush #(
+ 
+   always_ff @(posedge stage_clk[5]) begin
      stage_context[5] <= stage_context[4];
 -    f5_rounded <= rounded;
 -    f5_exponent <= rounded_exponent;
@@ -484,7 +495,7 @@ index 3e5910e..7ea038c 100644
      f5_pad <= f4_pad;
      f5_negative <= f4_negative;
      f5_nan <= f4_nan;
-@@ -437,56 +501,144 @@ module agg_flush #(
+@@ -469,56 +533,147 @@ module agg_flush #(
      f5_zero_negative <= f4_zero_negative;
    end
  
@@ -573,6 +584,9 @@ index 3e5910e..7ea038c 100644
 +    end else begin
 +      stage_valid[6] <= stage_valid[5];
 +    end
++  end
++
++  always_ff @(posedge stage_clk[6]) begin
 +    stage_context[6] <= stage_context[5];
 +    f6_rounded <= rounded;
 +    f6_exponent <= (exponent_high & ~stage_context[5].quantize) ? EXP_MAX : rounded_exponent;
@@ -655,7 +669,7 @@ index 3e5910e..7ea038c 100644
        final_coefficient = padded;
      end
    end
-@@ -495,7 +647,7 @@ module agg_flush #(
+@@ -527,7 +682,7 @@ module agg_flush #(
      .sign(final_sign),
      .is_inf(final_inf),
      .is_nan(final_nan),
@@ -664,7 +678,7 @@ index 3e5910e..7ea038c 100644
      .coefficient(final_coefficient),
      .value(encoded)
    );
-@@ -504,24 +656,27 @@ module agg_flush #(
+@@ -536,27 +691,30 @@ module agg_flush #(
    logic result_error;
    logic result_inexact;
    logic result_overflow;
@@ -685,6 +699,10 @@ index 3e5910e..7ea038c 100644
 -      result_valid <= stage_valid[5];
 +      result_valid <= stage_valid[6];
      end
+   end
+ 
+-  always_ff @(posedge stage_clk[6]) begin
++  always_ff @(posedge stage_clk[7]) begin
      result_data[127:0] <= result_error ? 128'd0 : encoded;
 -    result_data[136:128] <= stage_context[5].group;
 -    result_data[138:137] <= stage_context[5].opcode;

@@ -16,7 +16,7 @@ index 76076c3..655accf 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/README.rst b/tb/README.rst
-index 53aa37a..75208e7 100644
+index ff5ee49..f2c31e1 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -6,9 +6,16 @@ three lanes, and checks every result record bit for bit. Its scoreboard
@@ -110,11 +110,10 @@ index 53aa37a..75208e7 100644
  
  Mutant survivors
  ----------------
-@@ -151,3 +185,13 @@ wrong: a one-digit total has a room of 37 places, so the operand keeps its
- top digits up to a difference of 70. The case ``far_operand`` sends such
+@@ -152,6 +186,16 @@ top digits up to a difference of 70. The case ``far_operand`` sends such
  operands at differences 64 to 89 and then takes the total away, and the
  mutant fails it (the kept ``12`` of a difference of 69 comes out as ``0``).
-+
+ 
 +The revision with quantize leaves the lane and the macro wrapper as they
 +are, and its flush still forms NaN from ``nan`` or both infinity flags, so
 +the same survivors come up in its draw for the same reasons. One more
@@ -124,6 +123,10 @@ index 53aa37a..75208e7 100644
 +single-digit sweep of the ``quantize`` run catches it: the total -10000 at
 +exponent 0 quantized to 1E6 toward negative comes out as -0E6 and exact,
 +against -1E6 and inexact.
++
+ Clock-gating faults
+ -------------------
+ 
 diff --git a/tb/agg_tb_model.sv b/tb/agg_tb_model.sv
 index 54306fb..62ae52d 100644
 --- a/tb/agg_tb_model.sv

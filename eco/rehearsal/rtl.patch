@@ -10,7 +10,7 @@
  module agg_egress (
    input logic clk,
    input logic rst,
-@@ -27,6 +30,8 @@
+@@ -28,6 +31,8 @@
    logic to_output;
    logic to_store;
    logic from_store;
@@ -19,7 +19,7 @@
  
    always_ff @(posedge clk) begin
      rst_local <= rst;
-@@ -50,11 +55,24 @@
+@@ -51,6 +56,19 @@
      end
    end
  
@@ -36,7 +36,10 @@
 +
 +  assign arriving = {sequence_bit, result_data[142:0]};
 +
-   always_ff @(posedge clk) begin
+   // The output register's clock runs while a result waits on either side of
+   // it. Its loads are a subset of those edges, so the select stays.
+   logic output_clk;
+@@ -66,7 +84,7 @@
      if (from_store) begin
        res_data <= store[read_pointer];
      end else if (to_output) begin
@@ -45,12 +48,12 @@
      end
    end
  
-@@ -77,7 +95,7 @@
+@@ -99,7 +117,7 @@
+     );
  
-   always_ff @(posedge clk) begin
-     if (to_store) begin
--      store[write_pointer] <= result_data;
-+      store[write_pointer] <= arriving;
+     always_ff @(posedge entry_clk) begin
+-      store[e] <= result_data;
++      store[e] <= arriving;
      end
    end
  
