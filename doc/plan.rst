@@ -685,6 +685,12 @@ limit of 16. The credit loop grows by the same amount, to at most 15
 cycles, which 16 credits still cover at one flush per cycle. The 16-entry
 result FIFO therefore stays as it is.
 
+Each of the drop's seven flush stages has a clock gate of its own, opened
+by the stage's load as in the base, so the drop has 36 gates. The target
+exponent and the quantize bit ride the gated flush-tag registers, while
+the configured ``q`` in dispatch stays on the free clock with the rounding
+mode.
+
 Size and frozen items
 ~~~~~~~~~~~~~~~~~~~~~
 
