@@ -1,4 +1,4 @@
-# Floorplan and scan rules on the placed database (openroad, PLACED_ODB=path)
+# Floorplan and scan rules on a placed or final database (openroad, PLACED_ODB=path)
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 
@@ -22,10 +22,38 @@ read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+# Open items
+# A rule that fails on a database of this variant and stage may be listed in
+# signoff/pending under floorplan_VARIANT_STAGE_RULE (the rule's words joined
+# by underscores), and is then reported as open. A listed rule that passes
+# fails, so that the row is removed.
+set database [file normalize $::env(PLACED_ODB)]
+set variant [file tail [file dirname [file dirname $database]]]
+set stage [expr {[string match 6_final* [file tail $database]] ? "final" : "placed"}]
+set pending {}
+set pending_file [open $project/signoff/pending]
+foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason]} {
+        dict set pending $key $reason
+    }
+}
+close $pending_file
+
 set failures 0
+set open_items 0
 proc rule {name script} {
+    set key floorplan_${::variant}_${::stage}_[string map {" " _} $name]
+    set listed [dict exists $::pending $key]
     if {[catch {uplevel 1 $script} result]} {
-        puts "FAIL $name: $result"
+        if {$listed} {
+            puts "OPEN $name: $result (pending $key)"
+            incr ::open_items
+        } else {
+            puts "FAIL $name: $result"
+            incr ::failures
+        }
+    } elseif {$listed} {
+        puts "FAIL $name: $result, but $key is still listed in signoff/pending"
         incr ::failures
     } else {
         puts "PASS $name: $result"
@@ -514,5 +542,9 @@ if {$failures} {
     puts "check_floorplan: $failures rules failed"
     exit 1
 }
-puts "check_floorplan: all rules passed"
+if {$open_items} {
+    puts "check_floorplan: $open_items rules open, every other rule passed"
+} else {
+    puts "check_floorplan: all rules passed"
+}
 exit 0
