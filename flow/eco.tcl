@@ -1,8 +1,8 @@
 # ECO on the routed database: repairs timed on sign-off's extraction
 #
 # Runs in the ORFS environment of the ECO variant (objects/vars.sh), whose
-# results folder holds copies of the source run's 6_final.odb and .sdc, and
-# writes 6_1_fill.odb and .sdc there for ORFS's final report and GDS.
+# results folder holds copies of the source run's results, and writes
+# 6_1_fill.odb and .sdc there for ORFS's final report and GDS.
 # ECO_SPEF_DIR holds sign-off's SS.spef and FF.spef of the source run.
 #
 # Every cell that exists before the ECO is locked while the new and resized
@@ -11,7 +11,9 @@
 # other wiring stays as it was.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+# The placement's SDC counts the port budgets from the ideal clock, so that
+# they can be read again against the extraction below
+load_design 6_final.odb 3_place.sdc
 set_propagated_clock [all_clocks]
 
 # ORFS sets the cells kept out in each stage's own script, not in
@@ -27,6 +29,27 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
   if {![file exists $spef_dir/$file]} {
     error "eco: no $spef_dir/$file"
   }
+  log_cmd read_spef -corner $corner $spef_dir/$file
+}
+
+# Port budgets against the clock arrival on sign-off's extraction
+# The SDC that the tree stage wrote counts the ports from the register nearest
+# the mean clock arrival on placement estimates. On the extraction of release
+# 1.1's base that register's clock came 7.7 ps after the mean at FF, where
+# sign-off counts from the register nearest the mean of its own extraction, so
+# the ECO saw each input's hold 7.7 ps better than sign-off (run r26:
+# scan_in[4] repaired to +5.3 ps here, +0.7 ps in sign-off). The SDC is read
+# again as the tree stage reads it, and the extraction after it once more,
+# because its set_load leaves the port nets timed wrongly until then.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# outputs 10 ps above their hold budget, as in flow/post_cts.tcl
+set output_hold_margin 10
+set_output_delay {*}$outside -min [expr {-$output_hold_margin}] [all_outputs]
+
+foreach {corner file} {slow SS.spef fast FF.spef} {
   log_cmd read_spef -corner $corner $spef_dir/$file
 }
 
@@ -211,7 +234,12 @@ log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 # The platform bars every *xp* cell, the HB delay cells too; hold repair
 # needs them (flow/post_cts.tcl), and only hold repair may use them.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-log_cmd repair_timing -hold -hold_margin 5 -verbose
+
+# Hold with 10 ps to spare, twice sign-off's goal of 5 ps, because the changed
+# nets and their neighbours are routed again after this repair. On release
+# 1.1's base this adds 120 hold buffers and changes 259 nets, where 15 ps
+# would add 908 and change 1,801.
+log_cmd repair_timing -hold -hold_margin 10 -verbose
 
 # a resized cell may now overlap its neighbours: it moves with the new ones
 # (cells that repair removed are looked up by name and skipped)
