@@ -45,8 +45,13 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
-# outputs 10 ps above their hold budget, as in flow/post_cts.tcl
-set output_hold_margin 10
+# Outputs 50 ps above their hold budget, for the flow only. The budget counts
+# from the reference register's early clock arrival, while a chip top captures
+# at its late arrival and adds its flip-flop's hold time. On the extraction of
+# release 1.1's base the test top of make flat-timing lost 35.6 to 47.9 ps of
+# output hold at FF against sign-off's block-alone figure (in0_ready +47.3 ps
+# alone, -0.7 ps flat), which the tree stage's 10 ps does not cover.
+set output_hold_margin 50
 set_output_delay {*}$outside -min [expr {-$output_hold_margin}] [all_outputs]
 
 foreach {corner file} {slow SS.spef fast FF.spef} {
