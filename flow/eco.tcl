@@ -242,8 +242,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Hold with 10 ps to spare, twice sign-off's goal of 5 ps, because the changed
 # nets and their neighbours are routed again after this repair. On release
-# 1.1's base this adds 120 hold buffers and changes 259 nets, where 15 ps
-# would add 908 and change 1,801.
+# 1.1's base this adds 211 hold buffers and changes 441 nets (120 and 259 with
+# the outputs at 10 ps), where 15 ps would add 908 buffers.
 log_cmd repair_timing -hold -hold_margin 10 -verbose
 
 # a resized cell may now overlap its neighbours: it moves with the new ones
