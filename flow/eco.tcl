@@ -37,8 +37,9 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
 # the mean clock arrival on placement estimates. On the extraction of release
 # 1.1's base that register's clock came 7.7 ps after the mean at FF, where
 # sign-off counts from the register nearest the mean of its own extraction, so
-# the ECO saw each input's hold 7.7 ps better than sign-off (run r26:
-# scan_in[4] repaired to +5.3 ps here, +0.7 ps in sign-off). The SDC is read
+# the ECO saw each input's hold 7.7 ps better than sign-off. Run r26's worst
+# hold, scan_in[4] into through_entry[34] of lane 1, read +7.6 ps here and
+# +0.7 ps in sign-off, with 0.3 ps gained in rerouting. The SDC is read
 # again as the tree stage reads it, and the extraction after it once more,
 # because its set_load leaves the port nets timed wrongly until then.
 set ::clock_tree_built 1
@@ -241,7 +242,9 @@ log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # Hold with 10 ps to spare, twice sign-off's goal of 5 ps, because the changed
-# nets and their neighbours are routed again after this repair. On release
+# nets and their neighbours are routed again after this repair. That took at
+# most 3.0 ps from any endpoint of release 1.1's base in its ECO (run r26's),
+# and at most 1.6 ps from those within 15 ps of a miss. On release
 # 1.1's base this adds 211 hold buffers and changes 441 nets (120 and 259 with
 # the outputs at 10 ps), where 15 ps would add 908 buffers.
 log_cmd repair_timing -hold -hold_margin 10 -verbose
