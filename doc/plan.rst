@@ -545,6 +545,88 @@ are combinational and have no scan role. A spare output that stays unused
 is left unconnected.
 
 
+Power
+-----
+
+Power is sign-off's figure for the final netlist with its extraction, at TT,
+on the whole ``workload`` run of the testbench. The 12 register files take
+most of it, but their figure is an estimate: their view charges a flat
+1.345 pJ on every edge of ``rclk`` and ``wclk``, access or not, and sign-off
+adds the specification's 2.5 mW for each on top. The block's own logic and
+clock tree (``power_mw`` less ``macro_power_mw``) is therefore the figure we
+work on, with a goal of at most 80% of release 1.1's in each revision's
+sign-off configuration (16.1 mW in the base, 16.6 mW in the drop).
+
+``make power-table`` (``scripts/power_table.py``) splits a sign-off run's
+``power/instances.tsv`` by unit and by kind. Clock buffers and gates are
+found by tracing the clock from ``core_clk`` through the netlist, wherever
+they sit. A register's internal power is counted as its clock pin's. The
+script fails unless its totals equal the run's ``power_mw`` and
+``macro_power_mw``.
+
+Release 1.1's base (run r35, which repeats run r26) against the clock-gated
+base after its first ECO round (run r36), in mW:
+
+========================  ======  ======  ======
+unit                      r35     r36     change
+========================  ======  ======  ======
+lane 0                     3.242   2.986  -0.256
+lane 1                     3.143   2.987  -0.156
+lane 2                     2.535   1.941  -0.594
+ingress 0                  0.805   0.801  -0.004
+ingress 1                  0.857   0.846  -0.011
+dispatch                   0.407   0.326  -0.081
+flush                      1.583   0.395  -1.188
+result FIFO store          2.220   0.034  -2.186
+result FIFO output         0.202   0.061  -0.141
+clock tree                 4.354   3.176  -1.178
+top                        0.836   0.697  -0.139
+own logic and clock tree  20.184  14.250  -5.934
+register files            64.868  64.875  +0.007
+total                     85.053  79.126  -5.927
+========================  ======  ======  ======
+
+========================  ======  ======  ======
+kind                      r35     r36     change
+========================  ======  ======  ======
+register clock pins        7.958   4.233  -3.725
+register outputs           0.691   0.586  -0.105
+clock buffers and gates    4.351   3.170  -1.181
+combinational              6.953   6.053  -0.900
+leakage                    0.232   0.208  -0.024
+========================  ======  ======  ======
+
+Release 1.1 clocked 4,632 of its 8,499 registers on every edge. Of those,
+2,497 changed on fewer than 1% of the cycles (from sign-off's activity):
+all 2,160 of the result FIFO's store, 109 in the flush unit, 29 of the
+FIFO's output side, 31 in dispatch (15 of them the flush tag), 62 in the two
+ingress units and 76 at the top (74 of them spare flip-flops). The lanes sat
+behind their gates, which were open on about 65% of the cycles.
+
+The measures follow that table:
+
+* Result FIFO store, 11% of the own power: one gate per entry, open only
+  at the edge that writes the entry, in place of 2,160 enable muxes. Saved
+  2.19 mW, and synthesis gives 5,279 fewer cells (64,887 against 70,166).
+* Flush unit, 7.8%: one gate per stage, opened by the stage's load. Saved
+  1.19 mW for six gates.
+* Result FIFO output register: a gate open while a result waits on either
+  side, with its select kept. Saved 0.14 mW.
+* Lanes: gates for S0 (open while a head holds a record for the lane) and
+  for the read stage (open with S0's valid). S1, write-back, the
+  write-through register and the macros stay on the lane gate, whose
+  enable is unchanged, so the worst setup paths keep one clock path. Saved
+  1.0 mW over the three lanes.
+* Flush tag in dispatch: one gate per register. Saved 0.08 mW.
+* The clock tree fell by 1.18 mW, because the leaf buffers below a closed
+  gate stop.
+
+The ingress units were left as they are. Their registers are busy on this
+workload (27 and 35 quiet registers each), so a gate would cost about as
+much as it saves. The spare flip-flops stay on the free clock, because a
+fix that uses one must find it clocked.
+
+
 Revision with quantize (final RTL drop)
 ---------------------------------------
 

@@ -58,7 +58,7 @@ grt_READS = flow/pre_global_route.tcl
 route_READS =
 finish_READS = flow/final_report.tcl
 parasitics_READS = signoff/pukeko_agg.toml signoff/pukeko_agg.limits.toml
-eco_READS = flow/eco.tcl scripts/clock_sink_slew.tcl
+eco_READS = flow/eco.tcl scripts/clock_sink_slew.tcl flow/flow.mk
 
 # results of each stage, in the order they are written
 synth_WRITES = $(FLOW_RESULTS)/clock_period.txt $(FLOW_RESULTS)/1_*
@@ -242,7 +242,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 # The extraction and the ECO are stages with stamps of their own, after
 # finish, and run only when their stamps differ.
-.PHONY: eco eco-parasitics do-eco-parasitics do-eco check-final-db
+.PHONY: eco eco-parasitics do-eco-parasitics do-eco do-eco-round2 check-final-db
 eco-parasitics: finish
 	@$(call stage_stamp,check,parasitics)
 	@test -f $(STAMP_DIR)/parasitics || $(MAKE) --no-print-directory do-eco-parasitics
@@ -273,7 +273,28 @@ do-eco:
 	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
 	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco.log
 	$(ECO_MAKE) do-6_report do-gds
+	$(MAKE) --no-print-directory do-eco-round2
 	@$(call stage_stamp,record,eco)
+
+# Second round on sign-off's extraction of the first round's database. The
+# first round times the nets that it routes again on estimates, and in run
+# r36 its 7,760 rerouted nets took lane 1's S1 to write-back paths from
+# +16.9 ps in its own timing to -38.5 ps in sign-off. This round finds no net
+# to change, and routes nothing, where the first round left every margin.
+do-eco-round2:
+	$(STEP_TIME) signoff run signoff/pukeko_agg.toml --only parasitics -j $(NUM_CORES) \
+	  -D run=$(ECO_RUN) --out $(ECO_RUN)/round2
+	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
+	  ODB=$(ECO_RUN)/results/6_final.odb SDC=$(ECO_RUN)/results/6_final.sdc \
+	  SPEF=$(ECO_RUN)/round2/parasitics/TT.spef LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	  SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_PS) OUT=$(ECO_RUN)/clock_slew_round2.txt \
+	  $(STEP_TIME) openroad -no_splash -exit -threads $(NUM_CORES) $(abspath scripts/clock_sink_slew.tcl) \
+	  2>&1 | tee $(ECO_RUN)/logs/6_0_clock_slew_round2.log
+	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
+	  ECO_SPEF_DIR=$(ECO_RUN)/round2/parasitics ECO_CLOCK_SLEW=$(ECO_RUN)/clock_slew_round2.txt \
+	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
+	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco_round2.log
+	$(ECO_MAKE) do-6_report do-gds
 
 # Release bars of both revisions on their signed-off databases, with the lock
 # compared. Each takes the routing lock, since its routing check needs about
