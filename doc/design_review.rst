@@ -98,3 +98,40 @@ fixed before the drop's RTL.
      - medium
      - The frozen items are also held to references committed from the signed-off base: the pin order, the abstract LEF (held with ``[[rebuilt]]``), and a listing of supply wires, vias and macro places. The die area is held by the locked goal.
      - floorplan check (``scripts/check_floorplan.tcl``) against those references, shown to fail once on a moved pin and on a changed strap pitch (run r17); passes on the drop's placed database (r17) and the base's final database (r14)
+
+Power recovery (release 1.2)
+----------------------------
+
+The plan's section on clock gating for power was reviewed against the
+requirements and the design as built (RTL, flow hooks, constraints, the
+drop's and the rehearsal's patches). Five faults were shown, and the plan
+was fixed before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - finding and failing case
+     - severity
+     - fix
+     - covered by
+   * - P1. The write-through register, gated with write-back by ``s1_valid``, misses the edge that writes the macro. Group g accumulates A in cycle 0, nothing in cycle 1 and B in cycle 3: in cycle 4 A is in write-back with S1 empty, so the register keeps the older total and B adds onto it, and A is lost without a flag.
+     - high
+     - Every forward source clocks on the same edge as the write that it mirrors. The write-through register stays on the lane gate, which is open whenever write-back writes.
+     - hand mutant ``tests/mutants/p1_writeback_gate.patch``, caught by 10 of the bench's 12 runs; directed test ``make test-directed`` (``tests/directed/write_through_tb.sv``, case ``write_through_gaps``), which passes on the RTL and the synthesized netlist and fails all six gap-2 sequences on the mutant (``tb/README.rst``)
+   * - P2. Separate read and write gates on the macros' clocks do not fit the flow's macro clock (one buffer per macro driving both pins from a branch of the lane tree, and the tree hook stops when the pins sit on two nets), and a gate in that path delays the macro clock behind S1, which cost 40 ps of S1 setup in an earlier run.
+     - high
+     - The macros keep their clock from the lane gate through the flow's macro buffers, with no new gate in that path.
+     - the tree stage's hook joined all 24 macro pins as before (run r36); S1 setup at SS in the run records r36 and r37
+   * - P3. The register files' view charges a flat 1.345 pJ per edge on each clock pin, access or not, on top of the specification's 2.5 mW each, so gating macro clocks would cut the figure by a charge that exists only in the view.
+     - high
+     - The target is set on ``power_mw`` less ``macro_power_mw``, the block's own logic and clock tree, and the macros' figure is reported beside it as an estimate.
+     - goal ``own_power_mw`` in both sign-off configurations; the power tables by unit and kind in the plan's Power section (runs r35 and r36)
+   * - P4. A registered enable opens the clock one edge late. The ingress head would miss R1 and take R2 twice, and the result FIFO's output register would show the result just taken with ``res_valid`` high, so the host would take it again while the read pointer skipped the next.
+     - medium
+     - An enable is the load condition of the same cycle, or a wider one from registered state with the load select kept, and never a registered copy.
+     - hand mutants ``p4_ingress_head_gate.patch`` and ``p4_egress_output_gate.patch``, each caught by all 12 bench runs (``tb/README.rst``); gate-level runs from four starts in sign-off
+   * - P5. Splitting S1 and write-back under separate gates parts their clock paths above the leaves, and 5% OCV on 400 to 535 ps of lane insertion costs an estimated 10 to 20 ps against +10.3 ps (base) and +2.7 ps (drop) of setup.
+     - medium
+     - S1, write-back and the write-through register stay under the lane gate. The lane's savings come from S0 and the read stage.
+     - setup at SS of the S1 and write-back paths in the run records r36 and r37
