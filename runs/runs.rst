@@ -316,3 +316,21 @@ commit.
      - none (incremental)
      - 0 judged, 0 router markers
      - as the base
+   * - :doc:`r35 <r35_release_rebuild>`
+     - a4f50df (release 1.1), clean build; the drop stopped after global route
+     - base sign-off: SIGNOFF PASS, 85.053 mW (20.184 mW own)
+     - +10.3 ps (SS)
+     - 0
+     - +0.7 ps (FF)
+     - 0 at global route
+     - 0 judged
+     - 191.7 x 159.84 um, 53.6% final
+   * - :doc:`r36 <r36_power_gates>`
+     - 91e102c to 4fa03d2 (clock gates, hold margins)
+     - base ECO, first round; sign-off FAIL on setup (12 endpoints) and record; 79.126 mW (14.250 mW own)
+     - -38.5 ps (SS)
+     - -0.22 ns
+     - +6.0 ps (FF)
+     - 0 at global route
+     - 0 judged
+     - 191.7 x 159.84 um, 49.6% placed
