@@ -334,3 +334,12 @@ commit.
      - 0 at global route
      - 0 judged
      - 191.7 x 159.84 um, 49.6% placed
+   * - :doc:`r37 <r37_power_eco_round2>`
+     - be6f278 (second ECO round on r36's database)
+     - base ECO, second round; sign-off FAIL on one slew pin (0.332 ns at SS) and record; 79.127 mW (14.252 mW own)
+     - +13.5 ps (SS)
+     - 0
+     - +8.1 ps (FF)
+     - 0 at global route
+     - 0 judged
+     - 191.7 x 159.84 um, 53.2% final
