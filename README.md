@@ -13,7 +13,7 @@ own floorplan, power grid, scan and repair hooks. Two revisions ship in the
 same outline: the base, and the final RTL drop, which adds quantize on
 flush (a per-query target exponent and an invalid flag).
 
-![final layout of the base revision, runs r22 and r23 (the same picture), cells coloured by unit](runs/img/r22_units.png)
+![final layout of the base revision of release 1.1, runs r24 and r26 (the same picture), cells coloured by unit](runs/img/r24_units.png)
 
 Cells by unit: lane 0 blue, lane 1 orange, lane 2 green, ingress 0 red,
 ingress 1 pink, dispatch olive, flush purple, egress and result FIFO cyan,
@@ -22,6 +22,41 @@ clock tree and repair buffers white; macros grey, the notch hatched
 same file as run r22 (equal MD5).
 
 ## Status
+
+**Main is working toward release 1.2 (power recovery), not yet signed
+off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
+
+- Clock gates on the registers that hold still (35 in the base, 36 in the
+  drop; `doc/plan.rst`, "Clocks, reset and modes" and "Power"). The
+  block's own logic and clock tree fell from 20.18 mW (run r35, release
+  1.1's base rebuilt) to 14.25 mW (runs r36, r37), under the goal of
+  16.1 mW; the total from 85.05 to 79.13 mW. The testbench (locked) passes
+  with the release figures, and hand mutants of review findings P1 and P4
+  are caught by it (`tb/README.rst`); a directed test of P1 runs in CI.
+- Hold margin: the ECO reads the port budgets again on sign-off's
+  extraction and repairs hold with 10 ps to spare, outputs 50 ps above
+  their budget for chip tops; a second ECO round on sign-off's extraction
+  of the first round's result (`do-eco-round2`). Base hold +8.1 ps (r37).
+- Spare cells get their supply pins at insertion; `make power-table`;
+  `make release-bars` under the routing lock; the floorplan check reads
+  open items from `signoff/pending`.
+- The base of run r37 passes every sign-off check but one slew pin (0.332
+  ns against 0.32 at SS) and the record. The drop's patches are carried
+  onto the new RTL (bench, coverage and mutants pass) but the drop was not
+  re-closed: its flow reached global route only. The rehearsal, hand-off,
+  new timing views, flat timing and the release bars were not run on the
+  new RTL. These stand in `signoff/pending` and below.
+- Equivalence: sign-off's `rtl` check leaves 32 compare points of the base
+  (bits 142 and 143 of the result FIFO's 15 store entries and output
+  register) and 16 of the drop (bit 143) to 20,000 random cycles, as run
+  r35 showed (`not a full proof: 32 of 27301 compare points`); `equiv`
+  proves them against the synthesized netlist. They hold a constant 0 from
+  a tie cell but are neither reset nor loaded in reset, so the prover
+  cannot rely on their start value. They are kept because a metal-only fix
+  drives them from spare cells, as the rehearsal does with bit 143. Adding
+  the local reset to their gate enables and the output register's select
+  made the proof full on synthesized netlists with no hook lost; it needs
+  a new re-close and was not taken.
 
 **Release 1.1 is commit 6ab332d, the signed-off release.** Release 1.0
 (commit e55a1ba) stays buildable from its commit. Release 1.1 adds spare
@@ -166,38 +201,34 @@ from run r23's databases (GDS, database, abstract LEF, Liberty at SS, TT
 and FF, netlists, SPEF per corner, SDC per mode, pin order);
 `doc/integration.rst` describes them and gives arcs of both.
 
-The table gives release 1.0's figures (run r23). Main's figures from runs r24 and r26
-(the same) are in the list above and in `runs/r24_spare_cells.rst`.
+The table gives the signed-off release's figures (release 1.1: runs r26
+and r35 for the base, which give the same figures, and r26 for the drop)
+and main's clock-gated base of run r37, which is not signed off. Release
+1.0's figures stay in `runs/r23_release_signoff.rst`.
 
-| target (specification) | base (r23) | drop (r23) | source |
-|---|---|---|---|
-| split lanes: 2 records per cycle | 2000 per 1,000 cycles | 2000 | bench |
-| hot group: 1 record per 2 cycles | 500 per 1,000 cycles | 500 | bench |
-| uniform groups: at least 1.5 per cycle | 1653 per 1,000 cycles | 1653 | bench |
-| flush latency at most 16 cycles | 13 | 14 (with the 384-flush burst, quantize on) | bench |
-| bench passes, on RTL and netlists | pass, gate-level from four starts | pass, gate-level from four starts | bench, gatesim |
-| coverage: 90% of lines and branches | 100% and 100% | 100% and 100% | coverage |
-| mutants: 85% of 30, 70% of 20 in control | 90% (27 of 30), 95% (19 of 20) | 90% (27 of 30), 95% (19 of 20) | mutants |
-| size about 48,000 cells (ceiling 96,000); drop about 8% more | 70,166 after synthesis | 71,279 (+1.6%) | size |
-| utilization 52% at RTL freeze, about 56% with the drop | 53.0% final (`scripts/check_floorplan.tcl`) | 53.6% final | own check |
-| SLVT at most 32% of cells | 24.8% | 24.9% | own check |
-| setup at SS, 800 MHz, func | +13.7 ps | +12.7 ps | slack |
-| hold at FF, func and shift | +5.0 ps | +5.3 ps | slack |
-| shift at 100 MHz | setup +4.66 ns, hold +5.0 ps | setup +4.66 ns, hold +5.3 ps | slack |
-| clock slew at most 60 ps | 40.1 ps | 37.8 ps | clocks |
-| port skew at most 62.5 ps | 40.1 ps (clock skew 74.6 ps) | 31.5 ps (clock skew 67.6 ps) | clocks |
-| slew at most 320 ps | 305.3 ps at FF (281.7 ps at SS) | 289.3 ps at FF (281.4 ps at SS) | electrical |
-| static IR drop 3% per rail, each macro at 2.5 mW | 1.56% (10.9 mV); the analysis took 5.4 mW a macro | 1.56% (11.0 mV) | ir |
-| power, workload run | 84.6 mW at TT (macros 64.9 mW, an estimate on the typical-only macro view) | 85.1 mW (macros 64.9 mW) | power |
-| routing, antennas, DRC, LVS (metal trace) | clean; 0 judged DRC markers | clean; 0 judged DRC markers | routing, drc, lvs |
-| equivalence with synthesis and RTL | pass (scan_en = 0) | pass (scan_en = 0) | equiv, rtl |
-| scan: 8 chains within 10% | 8 chains of 1,053, shift simulation passes | 8 chains of 1,104 to 1,105, shift simulation passes | own checks |
-| no unknown control output after reset | pass, RTL and generic-gate netlist | pass, the drop's RTL and netlist | `make xcheck` |
-| outline, pins, macros and grid as frozen | as the references (`signoff/reference/`) | `[frozen]` against the base and `[[rebuilt]]` pass; as the references | own check, frozen, rebuilt |
-| die area at most 30,650 um2 (locked goal) | 30,641 um2 | 30,641 um2 | goals |
+| target (specification) | release 1.1 base (r26, r35) | release 1.1 drop (r26) | main's base (r37, not signed off) | source |
+|---|---|---|---|---|
+| split lanes: 2 records per cycle | 2000 per 1,000 cycles | 2000 | 2000 | bench |
+| hot group: 1 record per 2 cycles | 500 per 1,000 cycles | 500 | 500 | bench |
+| uniform groups: at least 1.5 per cycle | 1653 per 1,000 cycles | 1653 | 1653 | bench |
+| flush latency at most 16 cycles | 13 | 14 | 13 | bench |
+| bench passes, on RTL and netlists | pass, gate-level from four starts | pass | pass | bench, gatesim |
+| coverage: 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | coverage |
+| mutants: 85% of 30, 70% of 20 in control | 90%, 95% | 90%, 95% | 86.7% (26 of 30), 95% | mutants |
+| size about 48,000 cells (ceiling 96,000) | 70,166 after synthesis | 71,279 | 64,887 | size |
+| utilization 52% at RTL freeze | 53.6% final | 54.2% final | 49.6% placed (pending), 53.2% final | own check |
+| SLVT at most 32% of cells | 24.4% | 24.5% | 22.8% | own check |
+| setup at SS, 800 MHz, func | +10.3 ps | +2.7 ps | +13.5 ps | slack |
+| hold at FF, func and shift (goal 5 ps from release 1.2) | +0.7 ps | +5.7 ps | +8.1 ps | slack, goals |
+| clock slew at most 60 ps | 52.3 ps | within | 37.9 ps | clocks |
+| port skew at most 62.5 ps | 41.2 ps | within | 51.4 ps | clocks |
+| slew at most 320 ps | pass | pass | 332.3 ps at one flush pin (pending) | electrical |
+| static IR drop 3% per rail | 1.56% | within | 1.56% | ir |
+| power, workload run at TT | 85.05 mW, 20.18 mW own | 85.61 mW, 20.75 mW own (r34) | 79.13 mW, 14.25 mW own (goal 16.1) | power, goals |
+| routing, DRC, LVS | clean | clean | clean | routing, drc, lvs |
+| equivalence with synthesis and RTL | pass | pass | pass | equiv, rtl |
+| die area at most 30,650 um2 | 30,641 um2 | 30,641 um2 | 30,641 um2 | goals |
 
-Every figure in the table is sign-off's or the own checks' from run r23
-(the same as run r22's) unless the row names another run.
 
 What is closed: the specification of both revisions (`doc/plan.rst`,
 `doc/interface.rst`), the review table with Q1 to Q4
