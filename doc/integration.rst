@@ -219,80 +219,128 @@ Hand-off views
 ``quant-eco`` with ``FLOW_VARIANT=quant``, or any variant named by
 ``REVISION``). None of them is committed.
 
-=================================  ==================================================
-file                               contents
-=================================  ==================================================
-``pukeko_agg.gds``                 layout, the flow's ``6_final.gds``
-``pukeko_agg.odb``                 final OpenROAD database, ``6_final.odb``
-``pukeko_agg.lef``                 abstract: outline, signal and supply pins, and
-                                   obstructions over the L-shaped area on every layer
-``pukeko_agg.v``                   netlist without fill and tap cells
-``pukeko_agg.pg.v``                the same netlist with the supply connections
-``pukeko_agg_CORNER.lib``          timing view at CORNER (SS, TT or FF), func mode
-``spef/pukeko_agg_CORNER.spef``    sign-off's extraction for CORNER
-``sdc/MODE_CORNER.sdc``            standalone SDC of each mode (func, shift) at each
-                                   corner, port budgets as numbers
-                                   (``scripts/handoff_sdc.tcl``)
-``pin_order.csv``                  copy of ``signoff/reference/pin_order.csv``
-``README.txt``                     source database and commit, size and checksum of
-                                   every file
-``logs/timing_views.txt``          a few arcs of each timing view
-=================================  ==================================================
-
-Each timing view was written by ``write_timing_model`` in a session with
-that corner alone loaded, from the final database and sign-off's SPEF for
-the corner, and from ``func.sdc`` without its ``set_driving_cell`` lines.
-With several corners in one session the fast view gets the slow
-clock-to-output, and the driving cell of the clock port would be added to
-every arc. The views give setup and hold at each input, clock-to-output
-tables over the output load, and the block's own clock insertion as clock
-tree path arcs. With an ideal clock at the top, the timer takes the block's
-registers as balanced with the top's and leaves those arcs out. Once the
-top's tree is propagated, the checks count the block's own tree.
-``scan_en`` has no arcs, because ``func`` holds it at 0. VDD and VSS appear
-as plain pins.
-
-Some arcs of the views of run r23 (``make handoff`` on r23's databases) follow, the base's first (the same as r22's) and then the drop's. The first rows were read back with the
-clock propagated to the block's pin and a 5 fF load
-(``logs/timing_views.txt``), and the last two are the clock tree path arcs
-of ``core_clk``, the smaller and the larger of rise and fall:
-
-==================  ===============  =========  =========  =========
-port                arc              SS (ps)    TT (ps)    FF (ps)
-==================  ===============  =========  =========  =========
-``res_valid``       clock-to-output      471.2      353.8      287.3
-``res_data[0]``     clock-to-output      406.7      301.9      242.2
-``in0_ready``       clock-to-output      397.2      292.9      233.8
-``in0_data[0]``     setup                 18.3      -11.1      -24.3
-``in0_data[0]``     hold                  85.4       79.3       74.1
-``in1_data[0]``     setup                  2.3      -25.8      -36.8
-``in1_data[0]``     hold                  98.3       89.6       83.2
-``res_ready``       setup                197.0      143.9      123.4
-``core_clk``        clock tree, min      208.8      162.2      134.4
-``core_clk``        clock tree, max      329.7      259.4      217.5
-==================  ===============  =========  =========  =========
-
-The drop's views (``make handoff REVISION=quant-eco FLOW_VARIANT=quant``):
-
-==================  ===============  =========  =========  =========
-port                arc              SS (ps)    TT (ps)    FF (ps)
-==================  ===============  =========  =========  =========
-``res_valid``       clock-to-output      489.0      362.9      289.9
-``res_data[0]``     clock-to-output      412.0      304.8      243.5
-``in0_ready``       clock-to-output      414.2      304.2      241.1
-``in0_data[0]``     setup                 23.8      -12.5      -26.7
-``in0_data[0]``     hold                 114.1      101.4       93.7
-``in1_data[0]``     setup                 41.7       -1.4      -18.9
-``in1_data[0]``     hold                 104.7       93.1       85.6
-``res_ready``       setup                173.7      129.3      113.5
-``core_clk``        clock tree, min      208.7      162.7      135.8
-``core_clk``        clock tree, max      309.1      243.9      206.0
-==================  ===============  =========  =========  =========
+==========================================  ==================================================
+file                                        contents
+==========================================  ==================================================
+``pukeko_agg.gds``                          layout, the flow's ``6_final.gds``
+``pukeko_agg.odb``                          final OpenROAD database, ``6_final.odb``
+``pukeko_agg.lef``                          abstract: outline, signal and supply pins, and
+                                            obstructions over the L-shaped area on every layer
+``pukeko_agg.v``                            netlist without fill and tap cells
+``pukeko_agg.pg.v``                         the same netlist with the supply connections
+``lib/pukeko_agg_MODE_CORNER_setup.lib``    setup view of each mode (func, shift) at each
+                                            corner (SS, TT, FF)
+``lib/pukeko_agg_MODE_CORNER_hold.lib``     hold view of each mode at each corner
+``spef/pukeko_agg_CORNER.spef``             sign-off's extraction for CORNER
+``sdc/MODE_CORNER.sdc``                     standalone SDC of each mode at each corner, port
+                                            budgets as numbers (``scripts/handoff_sdc.tcl``)
+``pin_order.csv``                           copy of ``signoff/reference/pin_order.csv``
+``README.txt``                              source database and commit, size and checksum of
+                                            every file
+``logs/timing_views_MODE.txt``              a few arcs of the timing views of each mode
+==========================================  ==================================================
 
 The SPEF files name the nets as the netlist does, with ``|`` as the
 hierarchy divider. For flat timing of the chip, read ``pukeko_agg.v`` with
 the top and read each corner's SPEF with ``read_spef -path`` and the
-instance's name.
+instance's name. Note that OpenSTA then keeps the block's wire of each
+port on the net inside the block, where the top's driver of an input and
+the top's load of an output never see it. A flat top must join those wires
+to its own nets, as ``scripts/flat_spef.tcl`` and
+``scripts/flat_output_spef.tcl`` do for the test top below.
+
+Timing views
+~~~~~~~~~~~~
+
+The hand-off carries a setup view and a hold view of the block for each
+mode and corner. ``scripts/handoff_timing_view.tcl`` measures them in
+OpenROAD on the final database, with sign-off's SPEF of the corner, that
+corner's libraries alone and the mode's SDC, so with sign-off's OCV: 5%
+derates on cells and nets, early and late, and the 10% or more of
+``derates.sdc`` on the typical-only macros. The SDC's port budgets and
+drivers are set aside. Every input is launched at the clock edge at
+``core_clk`` and every output is captured at it, with no clock
+uncertainty, so that a slack at a port is a margin of the block alone:
+
+* the setup margin of an input is the period less its worst setup slack,
+  which takes late data against the early clock;
+* its hold margin is its worst hold slack negated, early data against the
+  late clock;
+* clock-to-output is the late arrival at the output in the setup view and
+  the early arrival in the hold view.
+
+A Liberty arc has one delay table for early and late paths alike, which is
+why the late and the early clock-to-output go into two views. Both views
+carry the same setup and hold checks. Every arc counts from the
+``core_clk`` pin and includes the block's own clock tree. The check tables
+run over the transition at ``core_clk`` (5 to 80 ps) and at the input (5
+to 120 ps), and the clock-to-output tables over the transition at
+``core_clk`` and the output load (0.5 to 40 fF). The clock tree path arcs
+of ``core_clk`` give the earliest and the latest register's insertion. A
+timer uses them only with an ideal clock at the top, where it takes the
+block's registers as balanced with the top's, and a top tree can be
+balanced against them.
+
+An input pin's capacitance is that of its net, wire included, for late
+paths. Early paths take the near capacitance of the net's pi model as the
+lower end of the range. A driver at the top sees less than the whole net
+through the wire's resistance, but never less than that, so the hold view
+stays on the safe side whatever drives the pin. Some of the record inputs
+have long wires (``in1_data[130]``: 22.7 fF, 19.5 fF of it behind
+1.8 kOhm), and on these the hold view is pessimistic by tens of ps
+(below).
+
+====================  ===========  ====================================
+analysis              view         in OpenSTA
+====================  ===========  ====================================
+setup (late paths)    setup view   ``read_liberty -max``
+hold (early paths)    hold view    ``read_liberty -min``
+====================  ===========  ====================================
+
+Because the views already hold the block's OCV, the top gives the cell a
+derate of 1.0, so that its own 5% does not apply a second time:
+
+.. code-block:: tcl
+
+   read_liberty -max lib/pukeko_agg_func_SS_setup.lib
+   read_liberty -min lib/pukeko_agg_func_SS_hold.lib
+   # after the top's own derates
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */pukeko_agg]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */pukeko_agg]
+
+The clock must be propagated to the block's pin. ``scan_en`` has no arcs,
+since each mode holds it, and in shift neither has ``rst_n``. VDD and VSS
+are power and ground pins. Each view session took about 15 minutes at one
+thread.
+
+Some arcs of the func views of the base follow, from ``make handoff`` on
+run r35's base (release 1.1 rebuilt from commit a4f50df, sign-off
+passing). They were
+read back with the clock propagated to the block's pin and a 5 fF load
+(``logs/timing_views_func.txt``). The last two rows are the clock tree
+path arcs of ``core_clk`` at a 5 ps clock transition, the smaller and the
+larger of rise and fall:
+
+==================  =====================  =========  =========  =========
+port                arc                    SS (ps)    TT (ps)    FF (ps)
+==================  =====================  =========  =========  =========
+``res_valid``       clock-to-output late       503.8      378.0      308.2
+``res_valid``       clock-to-output early      425.4      323.6      263.0
+``res_data[0]``     clock-to-output late       433.7      319.6      255.1
+``res_data[0]``     clock-to-output early      368.3      273.7      219.7
+``in0_ready``       clock-to-output late       404.3      299.0      238.8
+``in0_ready``       clock-to-output early      340.7      257.1      207.9
+``in0_data[0]``     setup                       39.0        2.5      -13.7
+``in0_data[0]``     hold                       105.0       94.6       86.7
+``in1_data[0]``     setup                       10.5      -18.7      -30.4
+``in1_data[0]``     hold                       132.2      113.0      101.1
+``res_ready``       setup                      203.2      153.2      130.1
+``core_clk``        clock tree, min            206.0      159.2      131.5
+``core_clk``        clock tree, max            368.4      295.0      251.4
+==================  =====================  =========  =========  =========
+
+The drop's views have not been made this way yet, since run r35 stopped
+the drop after its global route, so there are no figures for it here.
 
 Standalone SDCs
 ~~~~~~~~~~~~~~~
@@ -323,67 +371,82 @@ from the pin order) in OpenSTA, one corner a session: two engines, with a
 top flip-flop (``DFFHQNx2``) driving each input port and capturing each
 output port, and an ideal clock at the top flip-flops set to the early and
 late arrival of the engine register nearest the engines' mean clock
-arrival. Each corner is timed flat, from each engine's final netlist with
-that corner's sign-off SPEF read under its instance (``read_spef
--path``, and the top's nets into the engines with the block's wires of
-those pins, ``scripts/flat_spef.tcl``), in func and in shift; and once in
-func with the Liberty views in place of the engines. ``scripts/flat_compare.tcl``
-compares, per corner, the worst slack inside the engines flat against
-sign-off's block-alone figures, and each port path flat against the views.
+arrival. Each corner is timed flat in func and in shift, from each
+engine's final netlist with that corner's sign-off SPEF read under its
+instance (``read_spef -path``). The top's nets into and out of the engines
+take the block's wires of those pins (``scripts/flat_spef.tcl`` and
+``scripts/flat_output_spef.tcl``). Each mode and corner is then timed
+again with the setup and hold views in place of the engines, read as in
+the example above, and with the top flip-flops clocked as in the flat
+run. ``scripts/flat_compare.tcl`` compares the worst slack inside the
+engines flat against sign-off's block-alone figures, and each port path
+flat against the views. It fails where a port path misses flat, or where
+the views are more optimistic than flat by more than 5 ps
+(``FLAT_SETUP_MARGIN`` and ``FLAT_HOLD_MARGIN``) on any port path.
 
-Run r24's figures (``make flat-timing`` in r24's clone after ``make
-handoff``, about 15 minutes a revision beside other runs); run r26 gave
-the same tables for both revisions (36 minutes for the base at 2 threads
-beside other runs). Inside the
-engines, worst slack flat against sign-off's block alone (internal
-endpoints only; sign-off's worst hold of the base, +0.7 ps, is a port
-path), in ps:
+The figures below are the base's, from ``make handoff`` and ``make
+flat-timing`` on run r35's base, which took about 70 minutes at three
+threads for the views and the flat runs together. Inside the engines,
+worst slack flat against sign-off's block alone (internal endpoints only),
+in ps, with shift giving the same hold:
 
-=========  =======  ====================  ====================
-revision   corner   setup flat / alone    hold flat / alone
-=========  =======  ====================  ====================
-base       SS       10.25 / 10.25         31.32 / 24.12
-base       TT       324.4 / 324.4         16.35 / 16.35
-base       FF       470.3 / 470.3         5.36 / 4.72
-drop       SS       2.69 / 2.69           25.15 / 18.36
-drop       TT       320.2 / 320.2         15.12 / 15.12
-drop       FF       469.3 / 469.3         5.70 / 5.70
-=========  =======  ====================  ====================
+=======  ====================  ====================
+corner   setup flat / alone    hold flat / alone
+=======  ====================  ====================
+SS       10.25 / 10.25         31.32 / 24.12
+TT       324.4 / 324.4         16.35 / 16.35
+FF       470.3 / 470.3         5.36 / 4.72
+=======  ====================  ====================
 
-Shift mode inside the engines gives the same hold. Hold inside the block
-was not worse flat than alone at any corner in this top, so no hold margin
-was added in the block. This top feeds both engines' own trees from one
-ideal port, so a chip top whose tree reaches the engines at different
-times can still lose hold inside them, as ``signoff help closing``
-records (4 to 6 ps); that is not shown here.
+Hold inside the block was not worse flat than alone at any corner in this
+top, so no hold margin was added in the block. This top feeds both
+engines' own trees from one ideal port, so a chip top whose tree reaches
+the engines at different times can still lose hold inside them, as
+``signoff help closing`` records (4 to 6 ps); that is not shown here.
 
-Port paths, flat against the views (difference views - flat, the views'
-largest optimism): input setup up to +49.9 ps at SS (``in1_valid``), input
-hold up to +16.5 ps, output hold up to +46.4 ps (base, ``res_data[116]``)
-and +46.6 ps (drop, ``res_valid``) at SS; output setup was pessimistic in
-the views (-7 to -39 ps). The views lack OCV and give one
-clock-to-output table for early and late, which accounts for this.
+Port paths, the views against flat timing over both engines and every
+port, in ps. Optimism is the largest amount by which a view's slack
+exceeds the flat slack of the same port, and pessimism the largest amount
+by which it falls short:
 
-``flat_compare.tcl`` failed, and ``make flat-timing`` with it, in both
-revisions; these are open:
+=====  ======  ==============  ===============  =============  ==============
+mode   corner  setup optimism  setup pessimism  hold optimism  hold pessimism
+=====  ======  ==============  ===============  =============  ==============
+func   SS      0.13            11.3             0.01           58.3
+func   TT      0.02            10.4             0.00           36.5
+func   FF      0.04            9.4              0.01           24.7
+shift  SS      0.13            11.3             0.01           58.3
+shift  TT      0.02            10.4             0.00           36.5
+shift  FF      0.04            9.4              0.01           24.7
+=====  ======  ==============  ===============  =============  ==============
 
-* the views' output-hold optimism at SS, 46.4 and 46.6 ps, beyond the 40 ps
-  that the script allows (both revisions);
-* base, FF: output hold of ``in0_ready`` into a top flip-flop is -0.9 ps
-  flat (func and shift). The port budgets count the output from the clock
-  arrival with no hold time at the capturing flop, so a top capturing
-  ``in0_ready`` at the block's mean arrival needs at least 1 ps of its own
-  hold margin there (the drop: +5.0 ps at ``res_data[62]``).
+The output paths agree within 0.08 ps both ways. The setup pessimism is on
+inputs, where the views lump the whole wire at the top's flip-flop. The
+hold pessimism is on inputs with long wires, where the hold view takes
+only the near capacitance (above), at ``in1_data[121]`` at every corner.
+The worst port paths themselves differ less: input hold is 100.2 ps flat
+and 96.9 ps with the views at SS, 33.3 and 32.0 ps at FF. Every port path
+meets timing flat. The least is output hold at FF, +4.87 ps at
+``res_data[59]``.
+
+Release 1.1's views, written by ``write_timing_model`` without OCV and with
+one clock-to-output table, fail this comparison on the same databases:
+the views were up to 49.9 ps optimistic on input setup (``in1_valid``,
+SS), 16.5 ps on input hold and 37.2 ps on output hold (``res_valid``, SS),
+with ``flat_compare.tcl`` exiting 1 on nine checks of func (timed with
+release 1.1's ``flat_timing.tcl``, which reads one view and lets the top
+derate it; release 1.1 has no shift views).
+
+Release 1.1's flat runs did not join the output wires to the top's nets,
+and so left out the wire between each output's driver and its port (14.2
+ps of delay at ``res_data[116]`` at SS). Flat output hold then read worse
+than the block's, down to -0.9 ps at ``in0_ready`` at FF, a miss that the
+joined wires remove.
 
 What the top must add:
 
-* OCV on the views' arcs. The views hold none, and at SS they were up to
-  the optimism above on port setup; a top that applies 5% cell derate to
-  the views' arcs, or keeps the margins that ``flat_compare.tcl`` holds
-  them to (50 ps setup, 40 ps hold), covers it.
-* The shift mode, which has no views: time shift flat with the standalone
-  ``shift_CORNER.sdc`` and the netlist and SPEF, as ``make flat-timing``
-  does.
+* The views' arcs read with ``-max`` and ``-min`` as above, and no derate of
+  its own on them.
 * Recovery, removal and clock-gating checks turned on, as in sign-off.
 
 The top flip-flops of the test top toggle through their own outputs, and
@@ -428,21 +491,20 @@ changes arcs near it.
 What was not checked
 --------------------
 
-* The timing views are estimates. Sign-off does not compare them with the
-  layout, and ``write_timing_model`` sets the SDC's derates aside, so their
-  arcs hold no OCV. A top that applies its own 5% derate to cells covers the
-  block's arcs too. No port path passes through a macro.
+* Sign-off does not compare the timing views with the layout. They were
+  compared with flat timing in the two-engine test top only, for the base.
+  No port path passes through a macro.
 * Timing figures of paths that touch the register-file macros rest on the
   macros' typical-only view, scaled by the SDC for SS and FF, and are
-  estimates as well.
+  estimates.
 * The three SPEF files are one extraction, since one set of RC rules serves
   every corner.
-* There are no timing views for the shift mode. Shift timing at the chip
-  needs flat timing with the standalone shift SDCs, as the test top shows.
 * The IR-drop figure covers the block alone, fed at its M9 straps, and the
   chip's grid has not been analysed with it.
 * Flat timing of the block within a real chip top has not been run; only
   the two-engine test top above.
-* The two revisions' timing views differ by up to about 60 ps on the port
-  arcs; a chip that changes from the base to the drop needs its top timing
-  run again with the drop's views.
+* The drop's views and flat timing were not made with the present scripts,
+  so the drop has no figures here. The two revisions' views differed by up
+  to about 60 ps on the port arcs in release 1.0, and a chip that changes
+  from the base to the drop needs its top timing run again with the drop's
+  views.

@@ -12,10 +12,13 @@ PIN_ORDER := signoff/reference/pin_order.csv
 HANDOFF_SDC := $(wildcard constraints/*.sdc)
 HANDOFF_MODES := func shift
 HANDOFF_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(mode)_$(corner).sdc))
+handoff_liberty = lib/pukeko_agg_$(1)_$(2)_$(3).lib
+HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(call handoff_liberty,$(mode),$(corner),setup) $(call handoff_liberty,$(mode),$(corner),hold)))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
 	pukeko_agg.gds pukeko_agg.odb pukeko_agg.lef pukeko_agg.v pukeko_agg.pg.v \
-	$(foreach corner,$(HANDOFF_CORNERS),pukeko_agg_$(corner).lib spef/pukeko_agg_$(corner).spef) \
+	$(HANDOFF_LIBERTY) $(foreach corner,$(HANDOFF_CORNERS),spef/pukeko_agg_$(corner).spef) \
 	$(HANDOFF_MODE_SDC) \
 	$(if $(wildcard $(PIN_ORDER)),pin_order.csv))
 
@@ -24,7 +27,8 @@ handoff: $(HANDOFF_DIR)/README.txt
 	$(if $(wildcard $(PIN_ORDER)),,@echo "handoff: $(PIN_ORDER) does not exist yet, so $(HANDOFF_DIR) has no pin order" >&2)
 	@echo "handoff: $(HANDOFF_DIR)"
 
-$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/logs/timing_views.txt scripts/handoff_manifest.tcl
+$(HANDOFF_DIR)/README.txt: $(HANDOFF_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/logs/timing_views_$(mode).txt) \
+		scripts/handoff_manifest.tcl
 	HANDOFF_DIR=$(HANDOFF_DIR) REVISION=$(REVISION) SOURCE=$(HANDOFF_SOURCE) \
 	  SPEF_SOURCE=$(HANDOFF_SPEF_DIR) COMMIT=$$(git rev-parse --short HEAD) \
 	  tclsh scripts/handoff_manifest.tcl
@@ -88,22 +92,33 @@ $(HANDOFF_DIR)/pukeko_agg.pg.v: $(HANDOFF_SOURCE)/6_final.odb scripts/handoff_ne
 	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/handoff_netlist.tcl 2>&1 \
 	  | tee $(@D)/logs/power_netlist.log && test -s $@ || { rm -f $@; exit 1; }
 
-# Timing views, one corner per session, from the flow's libraries for that
-# corner. Sign-off's copies of them drop the condition on the clock gate's
-# arc, which matters only with scan_en held at 1, so not in func.
+# Libraries of each corner in the flow
 HANDOFF_LIBRARIES_SS := WC_NLDM_LIB_FILES
 HANDOFF_LIBRARIES_TT := TC_NLDM_LIB_FILES
 HANDOFF_LIBRARIES_FF := BC_NLDM_LIB_FILES
 
-$(HANDOFF_DIR)/pukeko_agg_%.lib: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SPEF_DIR)/%.spef \
-		scripts/write_timing_model.tcl $(HANDOFF_SDC)
-	mkdir -p $(@D)/logs
-	set -o pipefail; \
-	libraries=$$($(FLOW_MAKE) print-$(HANDOFF_LIBRARIES_$*) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //'); \
-	FINAL_ODB=$< SPEF=$(word 2,$^) CORNER=$* MODE_SDC=constraints/func.sdc \
-	  LIB_FILES="$$libraries" LIBERTY=$@ REVISION=$(REVISION) \
-	  openroad -no_splash -exit -threads $(NUM_CORES) scripts/write_timing_model.tcl 2>&1 \
-	  | tee $(@D)/logs/timing_model_$*.log
+# Timing views, a setup and a hold view of each mode and corner from one
+# session with that corner alone, from sign-off's copies of the libraries
+HANDOFF_VIEW_READS := $(HANDOFF_SOURCE)/6_final.odb scripts/handoff_timing_view.tcl scripts/handoff_sdc_libraries.sh $(HANDOFF_SDC)
+
+define handoff_timing_view
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	set -o pipefail; libraries=$$($(call handoff_libraries,$(2))) && \
+	FINAL_ODB=$(HANDOFF_SOURCE)/6_final.odb SPEF=$(HANDOFF_SPEF_DIR)/$(2).spef CORNER=$(2) \
+	  MODE_SDC=constraints/$(1).sdc LIB_FILES="$$libraries" REVISION=$(REVISION) \
+	  SETUP_LIBERTY=$(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(2),setup) \
+	  HOLD_LIBERTY=$(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(2),hold) \
+	  openroad -no_splash -exit -threads 1 scripts/handoff_timing_view.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/logs/timing_view_$(1)_$(2).log \
+	  && test -s $(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(2),setup) -a -s $(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(2),hold) \
+	  || { rm -f $(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(2),setup) $(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(2),hold); exit 1; }
+endef
+
+$(HANDOFF_DIR)/lib/pukeko_agg_func_%_setup.lib $(HANDOFF_DIR)/lib/pukeko_agg_func_%_hold.lib: $(HANDOFF_SPEF_DIR)/%.spef $(HANDOFF_VIEW_READS)
+	$(call handoff_timing_view,func,$*)
+
+$(HANDOFF_DIR)/lib/pukeko_agg_shift_%_setup.lib $(HANDOFF_DIR)/lib/pukeko_agg_shift_%_hold.lib: $(HANDOFF_SPEF_DIR)/%.spef $(HANDOFF_VIEW_READS)
+	$(call handoff_timing_view,shift,$*)
 
 # Standalone SDCs, one for each mode and corner. Each is the mode's SDC as
 # sign-off reads it on the final database with that corner's extraction and
@@ -163,13 +178,22 @@ $(HANDOFF_SDC_CHECK)/func_%.tsv: $(HANDOFF_DIR)/sdc/func_%.sdc $(HANDOFF_SDC_CHE
 $(HANDOFF_SDC_CHECK)/shift_%.tsv: $(HANDOFF_DIR)/sdc/shift_%.sdc $(HANDOFF_SDC_CHECK_READS)
 	$(call handoff_sdc_check,$*)
 
-# The views read back, with the fast view's clock-to-output below the slow one's
-$(HANDOFF_DIR)/logs/timing_views.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pukeko_agg_$(corner).lib) \
-		$(HANDOFF_DIR)/pukeko_agg.v scripts/handoff_check_views.tcl
+# The views of each mode read back: clock-to-output falls from the slow
+# corner to the fast one, and the hold view's is below the setup view's
+define handoff_check_views
 	mkdir -p $(@D)
-	VIEWS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_DIR)/pukeko_agg_$(corner).lib)" \
+	VIEWS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(foreach check,setup hold,$(HANDOFF_DIR)/$(call handoff_liberty,$(1),$(corner),$(check))))" \
 	  NETLIST=$(HANDOFF_DIR)/pukeko_agg.v REPORT=$@ \
 	  sta -no_splash -exit scripts/handoff_check_views.tcl || { rm -f $@; exit 1; }
+endef
+
+$(HANDOFF_DIR)/logs/timing_views_func.txt: $(filter %/pukeko_agg_func_%,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBERTY))) \
+		$(HANDOFF_DIR)/pukeko_agg.v scripts/handoff_check_views.tcl
+	$(call handoff_check_views,func)
+
+$(HANDOFF_DIR)/logs/timing_views_shift.txt: $(filter %/pukeko_agg_shift_%,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LIBERTY))) \
+		$(HANDOFF_DIR)/pukeko_agg.v scripts/handoff_check_views.tcl
+	$(call handoff_check_views,shift)
 
 # Flat timing of two engines in a test top, one corner per session, against
 # sign-off's block-alone figures and against the timing views. FLAT_VIEWS
@@ -178,15 +202,13 @@ FLAT_TOP := tests/cases/flat_top/flat_top.v
 FLAT_DIR ?= $(abspath $(BUILD))/flat/$(REVISION)
 FLAT_VIEWS ?= $(HANDOFF_DIR)
 FLAT_READS := $(FLAT_TOP) scripts/flat_timing.tcl scripts/handoff_sdc_libraries.sh constraints/derates.sdc
-FLAT_RESULTS := $(foreach corner,$(HANDOFF_CORNERS), \
-	$(FLAT_DIR)/netlist_func_$(corner).tsv $(FLAT_DIR)/views_func_$(corner).tsv $(FLAT_DIR)/netlist_shift_$(corner).tsv)
+FLAT_RESULTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(FLAT_DIR)/netlist_$(mode)_$(corner).tsv $(FLAT_DIR)/views_$(mode)_$(corner).tsv))
 
-# The views hold no OCV and one clock-to-output table for early and late, so
-# a top timed with them must keep these margins on the block's port paths.
-# flat_compare.tcl fails where the views are more optimistic than flat timing
-# by more. Run r23 read at most 49.3 ps (setup) and 37.8 ps (hold), at SS.
-FLAT_SETUP_MARGIN ?= 50
-FLAT_HOLD_MARGIN ?= 40
+# flat_compare.tcl fails where the views are more optimistic than flat
+# timing by more than these, in ps, on any port path
+FLAT_SETUP_MARGIN ?= 5
+FLAT_HOLD_MARGIN ?= 5
 
 .PHONY: flat-top flat-timing
 flat-top:
@@ -204,19 +226,36 @@ define flat_timing
 	  | tee $(basename $@).log && test -s $@ || { rm -f $@; exit 1; }
 endef
 
-# The top's nets into the engines, with the block's wires of those pins
+# The top's nets into and out of the engines, with the block's wires of
+# those pins
 $(FLAT_DIR)/top_%.spef: $(HANDOFF_SPEF_DIR)/%.spef $(FLAT_TOP) scripts/flat_spef.tcl
 	mkdir -p $(@D)
 	tclsh scripts/flat_spef.tcl $< $(FLAT_TOP) $@.part && mv $@.part $@
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_DIR)/top_$(corner).spef)
+$(FLAT_DIR)/top_output_%.spef: $(HANDOFF_SPEF_DIR)/%.spef $(FLAT_TOP) scripts/flat_output_spef.tcl
+	mkdir -p $(@D)
+	tclsh scripts/flat_output_spef.tcl $< $(FLAT_TOP) $@.part && mv $@.part $@
 
-$(FLAT_DIR)/netlist_func_%.tsv: $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_SPEF_DIR)/%.spef $(FLAT_DIR)/top_%.spef $(FLAT_READS)
-	$(call flat_timing,func,$*,ENGINE_NETLIST=$< SPEF=$(word 2,$^) TOP_SPEF=$(word 3,$^))
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_DIR)/top_$(corner).spef $(FLAT_DIR)/top_output_$(corner).spef)
 
-$(FLAT_DIR)/netlist_shift_%.tsv: $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_SPEF_DIR)/%.spef $(FLAT_DIR)/top_%.spef $(FLAT_READS)
-	$(call flat_timing,shift,$*,ENGINE_NETLIST=$< SPEF=$(word 2,$^) TOP_SPEF=$(word 3,$^))
+flat_netlist = $(call flat_timing,$(1),$(2),ENGINE_NETLIST=$< SPEF=$(word 2,$^) TOP_SPEF=$(word 3,$^) TOP_OUTPUT_SPEF=$(word 4,$^))
+
+$(FLAT_DIR)/netlist_func_%.tsv: $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_SPEF_DIR)/%.spef $(FLAT_DIR)/top_%.spef \
+		$(FLAT_DIR)/top_output_%.spef $(FLAT_READS)
+	$(call flat_netlist,func,$*)
+
+$(FLAT_DIR)/netlist_shift_%.tsv: $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_SPEF_DIR)/%.spef $(FLAT_DIR)/top_%.spef \
+		$(FLAT_DIR)/top_output_%.spef $(FLAT_READS)
+	$(call flat_netlist,shift,$*)
 
 # The views' run clocks the top flip-flops as the flat run did
-$(FLAT_DIR)/views_func_%.tsv: $(FLAT_VIEWS)/pukeko_agg_%.lib $(FLAT_DIR)/netlist_func_%.tsv $(FLAT_READS)
-	$(call flat_timing,func,$*,VIEW=$< TOP_CLOCK_LATENCY="$$(awk -F'\t' '$$1 == "latency" {print $$4, $$5, $$6}' $(word 2,$^))")
+flat_views = $(call flat_timing,$(1),$(2),SETUP_VIEW=$< HOLD_VIEW=$(word 2,$^) \
+	TOP_CLOCK_LATENCY="$$(awk -F'\t' '$$1 == "latency" {print $$4, $$5, $$6}' $(word 3,$^))")
+
+$(FLAT_DIR)/views_func_%.tsv: $(FLAT_VIEWS)/lib/pukeko_agg_func_%_setup.lib $(FLAT_VIEWS)/lib/pukeko_agg_func_%_hold.lib \
+		$(FLAT_DIR)/netlist_func_%.tsv $(FLAT_READS)
+	$(call flat_views,func,$*)
+
+$(FLAT_DIR)/views_shift_%.tsv: $(FLAT_VIEWS)/lib/pukeko_agg_shift_%_setup.lib $(FLAT_VIEWS)/lib/pukeko_agg_shift_%_hold.lib \
+		$(FLAT_DIR)/netlist_shift_%.tsv $(FLAT_READS)
+	$(call flat_views,shift,$*)

@@ -118,109 +118,109 @@ foreach mode {func shift} {
     }
 }
 
-# Port paths, flat against the views, func only
+# Port paths, flat against the views
 puts ""
 puts "Port paths of both engines: worst slack flat and with the views, ps (difference is views - flat)"
-puts [format "%-6s %-7s %-6s %10s %10s %10s %10s  %s" corner path check flat views "min diff" "max diff" "largest optimism of the views"]
+puts [format "%-6s %-6s %-7s %-6s %10s %10s %10s %10s  %s" mode corner path check flat views "min diff" "max diff" "largest optimism of the views"]
 set reset_rows {}
-foreach corner $corners {
-    set flat [read_flat [file join $flat_dir netlist_func_$corner.tsv]]
-    set views [read_flat [file join $flat_dir views_func_$corner.tsv]]
-    if {[llength $flat] && [llength $views] && [lrange [lindex $flat 0] 4 5] ne [lrange [lindex $views 0] 4 5]} {
-        fail "$corner: the views run clocks the top at [lrange [lindex $views 0] 4 5], the flat run at [lrange [lindex $flat 0] 4 5]"
-    }
-    foreach kind {input output} {
-        foreach {side check} {max setup min hold} {
-            set flat_slack {}
-            set view_slack {}
-            foreach {rows name} [list $flat flat_slack $views view_slack] {
-                foreach row $rows {
-                    lassign $row row_kind row_side engine key slack
-                    if {$row_kind ne $kind || $row_side ne $side} continue
-                    # A port can reach many registers, and its worst path counts
-                    set port $engine:$key
-                    if {![dict exists [set $name] $port] || $slack < [dict get [set $name] $port]} {
-                        dict set $name $port $slack
+set bounds {}
+set view_misses 0
+foreach mode {func shift} {
+    foreach corner $corners {
+        set flat [read_flat [file join $flat_dir netlist_${mode}_$corner.tsv]]
+        set views [read_flat [file join $flat_dir views_${mode}_$corner.tsv]]
+        if {[llength $flat] && [llength $views] && [lrange [lindex $flat 0] 4 5] ne [lrange [lindex $views 0] 4 5]} {
+            fail "$mode $corner: the views run clocks the top at [lrange [lindex $views 0] 4 5], the flat run at [lrange [lindex $flat 0] 4 5]"
+        }
+        foreach kind {input output} {
+            foreach {side check} {max setup min hold} {
+                set flat_slack {}
+                set view_slack {}
+                foreach {rows name} [list $flat flat_slack $views view_slack] {
+                    foreach row $rows {
+                        lassign $row row_kind row_side engine key slack
+                        if {$row_kind ne $kind || $row_side ne $side} continue
+                        # A port can reach many registers, and its worst path counts
+                        set port $engine:$key
+                        if {![dict exists [set $name] $port] || $slack < [dict get [set $name] $port]} {
+                            dict set $name $port $slack
+                        }
                     }
                 }
-            }
-            set differences {}
-            set optimism ""
-            set missing 0
-            foreach key [lsort -unique [concat [dict keys $flat_slack] [dict keys $view_slack]]] {
-                if {![dict exists $flat_slack $key] || ![dict exists $view_slack $key]} {
-                    incr missing
-                    continue
-                }
-                set difference [expr {[dict get $view_slack $key] - [dict get $flat_slack $key]}]
+                set differences {}
+                set optimism ""
+                set missing 0
+                foreach key [lsort -unique [concat [dict keys $flat_slack] [dict keys $view_slack]]] {
+                    if {![dict exists $flat_slack $key] || ![dict exists $view_slack $key]} {
+                        incr missing
+                        continue
+                    }
+                    set difference [expr {[dict get $view_slack $key] - [dict get $flat_slack $key]}]
 
-                # rst_n is bounded by set_max_delay in the flat top, and the
-                # view holds a setup arc for it instead, so it is listed apart
-                if {[string match *:rst_n $key]} {
-                    lappend reset_rows [format "%-6s %-6s %s %s %s  %s" $corner $check [figure [dict get $flat_slack $key]] \
-                        [figure [dict get $view_slack $key]] [figure $difference] $key]
+                    # rst_n is bounded by set_max_delay in the flat top, and the
+                    # view holds a setup arc for it instead, so it is listed apart
+                    if {[string match *:rst_n $key]} {
+                        lappend reset_rows [format "%-6s %-6s %-6s %s %s %s  %s" $mode $corner $check [figure [dict get $flat_slack $key]] \
+                            [figure [dict get $view_slack $key]] [figure $difference] $key]
+                        continue
+                    }
+                    lappend differences $difference
+                    if {$optimism eq "" || $difference > [lindex $optimism 0]} {
+                        set optimism [list $difference $key]
+                    }
+                }
+                if {$missing} {
+                    fail "$mode $corner $kind $check: $missing ports are timed in one run only"
+                }
+                if {![llength $differences]} {
+                    fail "$mode $corner $kind $check: no port paths in both runs"
                     continue
                 }
-                lappend differences $difference
-                if {$optimism eq "" || $difference > [lindex $optimism 0]} {
-                    set optimism [list $difference $key]
+                dict lappend bounds "$mode $corner $check" {*}$differences
+                puts [format "%-6s %-6s %-7s %-6s %s %s %s %s  %+.3f at %s" $mode $corner $kind $check \
+                    [figure [minimum [dict values $flat_slack]]] [figure [minimum [dict values $view_slack]]] \
+                    [figure [minimum $differences]] [figure [tcl::mathfunc::max {*}$differences]] {*}$optimism]
+                set margin [expr {$side eq "max" ? $setup_margin : $hold_margin}]
+                if {[lindex $optimism 0] > $margin} {
+                    incr view_misses
+                    fail "$mode $corner $kind $check: the views are [format %.3f [lindex $optimism 0]] ps optimistic at [lindex $optimism 1], beyond $margin ps"
+                }
+                if {[minimum [dict values $flat_slack]] < 0} {
+                    fail "$mode $corner $kind $check: a port path misses by [format %.3f [minimum [dict values $flat_slack]]] ps flat"
                 }
             }
-            if {$missing} {
-                fail "$corner $kind $check: $missing ports are timed in one run only"
-            }
-            if {![llength $differences]} {
-                fail "$corner $kind $check: no port paths in both runs"
-                continue
-            }
-            puts [format "%-6s %-7s %-6s %s %s %s %s  %+.3f at %s" $corner $kind $check \
-                [figure [minimum [dict values $flat_slack]]] [figure [minimum [dict values $view_slack]]] \
-                [figure [minimum $differences]] [figure [tcl::mathfunc::max {*}$differences]] {*}$optimism]
-            set margin [expr {$side eq "max" ? $setup_margin : $hold_margin}]
-            if {[lindex $optimism 0] > $margin} {
-                fail "$corner $kind $check: the views are [format %.3f [lindex $optimism 0]] ps optimistic at [lindex $optimism 1], beyond $margin ps"
-            }
-            if {[minimum [dict values $flat_slack]] < 0} {
-                fail "$corner $kind $check: a port path misses by [format %.3f [minimum [dict values $flat_slack]]] ps flat"
-            }
+        }
+    }
+}
+
+# Per mode and corner, over inputs and outputs
+puts ""
+puts "Views against flat, ps: largest optimism (views - flat) and largest pessimism (flat - views)"
+puts [format "%-6s %-6s %-6s %10s %10s %8s" mode corner check optimism pessimism margin]
+foreach mode {func shift} {
+    foreach corner $corners {
+        foreach {check margin} [list setup $setup_margin hold $hold_margin] {
+            if {![dict exists $bounds "$mode $corner $check"]} continue
+            set differences [dict get $bounds "$mode $corner $check"]
+            puts [format "%-6s %-6s %-6s %s %s %8s" $mode $corner $check [figure [tcl::mathfunc::max {*}$differences]] \
+                [figure [expr {-[minimum $differences]}]] $margin]
         }
     }
 }
 
 puts ""
 puts "rst_n, flat against the views, ps"
-puts [format "%-6s %-6s %10s %10s %10s  %s" corner check flat views diff port]
+puts [format "%-6s %-6s %-6s %10s %10s %10s  %s" mode corner check flat views diff port]
 puts [join $reset_rows \n]
 
-# Port paths in shift, flat only
 puts ""
-puts "Port paths in shift, flat, ps"
-puts [format "%-6s %-7s %-6s %10s  %s" corner path check flat "worst port"]
-foreach corner $corners {
-    set flat [read_flat [file join $flat_dir netlist_shift_$corner.tsv]]
-    foreach kind {input output} {
-        foreach {side check} {max setup min hold} {
-            set worst ""
-            foreach row $flat {
-                lassign $row row_kind row_side engine key slack
-                if {$row_kind ne $kind || $row_side ne $side} continue
-                if {$worst eq "" || $slack < [lindex $worst 0]} {
-                    set worst [list $slack $engine:$key]
-                }
-            }
-            if {$worst eq ""} {
-                fail "shift $corner $kind $check: no port paths"
-                continue
-            }
-            puts [format "%-6s %-7s %-6s %s  %s" $corner $kind $check [figure [lindex $worst 0]] [lindex $worst 1]]
-            if {[lindex $worst 0] < 0} {
-                fail "shift $corner $kind $check: [lindex $worst 1] misses by [lindex $worst 0] ps flat"
-            }
-        }
-    }
+if {$view_misses} {
+    puts "views: $view_misses checks beyond the margins"
+} elseif {[dict size $bounds] < 4 * [llength $corners]} {
+    puts "views: not compared at every corner"
+} else {
+    puts "views: within $setup_margin ps (setup) and $hold_margin ps (hold) of flat on every port path"
 }
-
-puts ""
 if {[llength $failures]} {
     puts "flat timing: [llength $failures] failures"
     exit 1

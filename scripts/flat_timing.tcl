@@ -11,9 +11,16 @@ set roles {SS slow TT typical FF fast}
 if {![dict exists $roles $corner]} {
     error "flat_timing.tcl: CORNER is $corner, not one of [dict keys $roles]"
 }
-set views [expr {[info exists ::env(VIEW)] && $::env(VIEW) ne ""}]
-if {!$views && !([info exists ::env(ENGINE_NETLIST)] && [info exists ::env(SPEF)] && [info exists ::env(TOP_SPEF)])} {
-    error "flat_timing.tcl: ENGINE_NETLIST, SPEF and TOP_SPEF, or VIEW, must be set"
+set views [expr {[info exists ::env(SETUP_VIEW)] && $::env(SETUP_VIEW) ne ""}]
+if {$views && !([info exists ::env(HOLD_VIEW)] && $::env(HOLD_VIEW) ne "")} {
+    error "flat_timing.tcl: SETUP_VIEW needs HOLD_VIEW"
+}
+if {!$views} {
+    foreach name {ENGINE_NETLIST SPEF TOP_SPEF TOP_OUTPUT_SPEF} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "flat_timing.tcl: $name is not set, and neither are SETUP_VIEW and HOLD_VIEW"
+        }
+    }
 }
 
 # One corner in the session
@@ -22,7 +29,8 @@ foreach library $::env(LIB_FILES) {
     read_liberty $library
 }
 if {$views} {
-    read_liberty $::env(VIEW)
+    read_liberty -max $::env(SETUP_VIEW)
+    read_liberty -min $::env(HOLD_VIEW)
 } else {
     read_verilog $::env(ENGINE_NETLIST)
 }
@@ -37,8 +45,13 @@ if {!$views} {
         read_spef -path $engine $::env(SPEF)
     }
 
-    # The nets from the top into the engines, with the block's wires
+    # The nets from the top into the engines and out of them, with the
+    # block's wires. The output nets' drivers are inside the engines, which
+    # the reader reports as not on the top net, though it keeps them.
     read_spef $::env(TOP_SPEF)
+    suppress_msg 1651
+    read_spef $::env(TOP_OUTPUT_SPEF)
+    unsuppress_msg 1651
 }
 
 # Clock and mode, with the block's values
@@ -66,6 +79,13 @@ switch -- $mode {
 # OCV and the macro's scaling, as sign-off sets them for this corner
 set ::SIGNOFF_ROLE [dict get $roles $corner]
 source [file join [file dirname [info script]] .. constraints derates.sdc]
+
+# The views hold the block's own OCV, so the top's derate stays off them
+if {$views} {
+    set view_cells [get_lib_cells */pukeko_agg]
+    set_timing_derate -early -cell_delay 1.0 $view_cells
+    set_timing_derate -late -cell_delay 1.0 $view_cells
+}
 
 # rst_n is asynchronous at the block, so the top keeps the block's bound on
 # its wire and no hold relation
@@ -96,7 +116,7 @@ foreach pin [all_registers -clock_pins] {
 if {[info exists ::env(TOP_CLOCK_LATENCY)] && $::env(TOP_CLOCK_LATENCY) ne ""} {
     lassign $::env(TOP_CLOCK_LATENCY) reference early late
 } elseif {$views} {
-    error "flat_timing.tcl: VIEW needs TOP_CLOCK_LATENCY from the flat run"
+    error "flat_timing.tcl: the views need TOP_CLOCK_LATENCY from the flat run"
 } else {
     # get_property arrival_* crashes the timer before a timing update
     report_worst_slack -max -digits 4

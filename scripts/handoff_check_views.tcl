@@ -5,12 +5,15 @@ foreach name {VIEWS NETLIST REPORT} {
         error "handoff_check_views.tcl: $name is not set"
     }
 }
-set views $::env(VIEWS)
-set corners [dict keys $views]
-
+# VIEWS lists each corner with its setup and its hold view
+set corners {}
+foreach {corner setup_view hold_view} $::env(VIEWS) {
+    lappend corners $corner
+}
 define_corners {*}$corners
-dict for {corner file} $views {
-    read_liberty -corner $corner $file
+foreach {corner setup_view hold_view} $::env(VIEWS) {
+    read_liberty -corner $corner -max $setup_view
+    read_liberty -corner $corner -min $hold_view
 }
 
 # Wrapper around one instance, with the block's ports from the netlist
@@ -52,8 +55,9 @@ set_input_delay 0 -clock core_clk [all_inputs -no_clocks]
 set_output_delay 0 -clock core_clk [all_outputs]
 set_load 5 [all_outputs]
 
-# Clock to output is the arrival at the port, and setup and hold are the
-# check margins of a path from the port. Both are in ps.
+# Clock to output is the arrival at the port, late from the setup view and
+# early from the hold view, and setup and hold are the check margins of a
+# path from the port. All are in ps.
 proc worst_path {corner side args} {
     set ends [sta::find_timing_paths {*}$args -path_delay $side -scenes [get_scenes $corner] \
         -group_path_count 1 -endpoint_path_count 1]
@@ -63,8 +67,8 @@ proc worst_path {corner side args} {
     return [lindex $ends 0]
 }
 
-proc clock_to_output {corner port} {
-    set end [worst_path $corner max -to [get_ports $port]]
+proc clock_to_output {corner side port} {
+    set end [worst_path $corner $side -to [get_ports $port]]
     return [expr {[$end data_arrival_time] * 1e12}]
 }
 
@@ -77,21 +81,29 @@ set outputs {res_valid {res_data[0]} {res_data[141]} in0_ready in1_ready {scan_o
 set inputs {in0_valid {in0_data[0]} {in0_data[138]} in1_valid {in1_data[0]} res_ready {scan_in[0]}}
 
 set report [open $::env(REPORT) w]
-puts $report [format "%-16s %-15s %s" port arc [join [lmap corner $corners { format %9s $corner }] " "]]
+puts $report [format "%-16s %-21s %s" port arc [join [lmap corner $corners { format %9s $corner }] " "]]
 set failures {}
 foreach port $outputs {
-    set values [lmap corner $corners { clock_to_output $corner $port }]
-    puts $report [format "%-16s %-15s %s" $port clock-to-output [join [lmap value $values { format %9.1f $value }] " "]]
-    for {set index 1} {$index < [llength $values]} {incr index} {
-        if {[lindex $values $index] >= [lindex $values $index-1]} {
-            lappend failures "$port clock-to-output is not faster at [lindex $corners $index] than at [lindex $corners $index-1]"
+    foreach {side arc} {max "clock-to-output late" min "clock-to-output early"} {
+        set values [lmap corner $corners { clock_to_output $corner $side $port }]
+        dict set arrivals $side $values
+        puts $report [format "%-16s %-21s %s" $port $arc [join [lmap value $values { format %9.1f $value }] " "]]
+        for {set index 1} {$index < [llength $values]} {incr index} {
+            if {[lindex $values $index] >= [lindex $values $index-1]} {
+                lappend failures "$port $arc is not faster at [lindex $corners $index] than at [lindex $corners $index-1]"
+            }
+        }
+    }
+    foreach corner $corners early [dict get $arrivals min] late [dict get $arrivals max] {
+        if {$early > $late} {
+            lappend failures "$port clock-to-output at $corner is later in the hold view than in the setup view"
         }
     }
 }
 foreach port $inputs {
     foreach {side arc} {max setup min hold} {
         set values [lmap corner $corners { check_margin $corner $side $port }]
-        puts $report [format "%-16s %-15s %s" $port $arc [join [lmap value $values { format %9.1f $value }] " "]]
+        puts $report [format "%-16s %-21s %s" $port $arc [join [lmap value $values { format %9.1f $value }] " "]]
     }
 }
 close $report
@@ -104,4 +116,4 @@ close $table
 if {[llength $failures]} {
     error "handoff_check_views.tcl: [join $failures {; }]"
 }
-puts "timing views: clock-to-output falls from [lindex $corners 0] to [lindex $corners end] at every sampled port"
+puts "timing views: clock-to-output falls from [lindex $corners 0] to [lindex $corners end] and is earlier in the hold view at every sampled port"
