@@ -46,6 +46,13 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
   re-closed: its flow reached global route only. The rehearsal, hand-off,
   new timing views, flat timing and the release bars were not run on the
   new RTL. These stand in `signoff/pending` and below.
+- Hand-off timing views now carry sign-off's OCV, with a setup and a hold
+  view per mode and corner (`scripts/handoff_timing_view.tcl`). On run
+  r35's base they are at most 0.13 ps optimistic against flat timing on
+  every port path at SS, TT and FF (setup pessimism 9.4 to 11.3 ps), where
+  release 1.1's views fail the same comparison by 49.9 ps; flat timing now
+  joins each output's wire to the top's net, and `in0_ready`'s flat output
+  hold at FF reads +4.87 ps. The drop's views were not made.
 - Equivalence: sign-off's `rtl` check leaves 32 compare points of the base
   (bits 142 and 143 of the result FIFO's 15 store entries and output
   register) and 16 of the drop (bit 143) to 20,000 random cycles, as run
