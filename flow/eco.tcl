@@ -69,13 +69,25 @@ proc eco_report {title} {
 
 eco_report "before"
 
+# The layout of a cell without its threshold flavour. The kit's L, R and SL
+# flavours of a cell differ only in their implant layers (their LEF macros
+# have the same size, pins and obstructions), so a swap between flavours
+# keeps every wire that reaches the cell. In run r37's second round on the
+# drop, 28 of 29 resized cells were such swaps, and routing their nets and
+# their neighbours' again took the worst path from +15.1 ps in the ECO's
+# timing to -30.3 ps in sign-off.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
+  return $name
+}
+
 # what each net connects and where each cell stands, to find the nets to reroute
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+      [footprint [[$inst getMaster] getName]] [$inst getOrient] {*}[$inst getLocation]]
   }
   return [lsort $pins]
 }
@@ -103,6 +115,35 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $masters] cells locked"
 
 log_cmd global_route -start_incremental
+
+# Nets that the repairs below change are timed on placement estimates until
+# they are routed again; the rest keep sign-off's extraction, read again over
+# the estimates. Without an estimate the repairs timed the nets that they
+# changed on wire load models (EST-0027), with no wire at all. The estimate
+# comes after the cells are locked, since that marks their nets for a new
+# estimate, and repair stops on such marks (EST-0104). At the
+# platform's wire values the estimates are optimistic too: on run r37's base, the
+# 300 worst setup paths timed on estimates alone came out 73.9 ps better than
+# on sign-off's extraction at the median (10% of them 126 ps or more), and
+# nets over 10 fF on them had half the extracted wire capacitance. With
+# resistance and capacitance a unit length 1.3 times the platform's, the
+# median difference was -0.5 ps (1.6 times: -75.8 ps). In run r37's second
+# round on the drop, the worst path went from -31.7 to +15.1 ps in the ECO's
+# timing and came out at -30.3 ps in sign-off.
+set wire_scale 1.3
+set handle [open $::env(SET_RC_TCL)]
+set platform_rc [read $handle]
+close $handle
+if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $platform_rc -> wire_r wire_c]} {
+  error "eco: no signal wire values in $::env(SET_RC_TCL)"
+}
+log_cmd set_wire_rc -signal -resistance [expr {$wire_r * $wire_scale}] \
+  -capacitance [expr {$wire_c * $wire_scale}]
+log_cmd estimate_parasitics -placement
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  log_cmd read_spef -corner $corner $spef_dir/$file
+}
+eco_report "on the extraction again, over the estimates"
 
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 
@@ -249,23 +290,29 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # the outputs at 10 ps), where 15 ps would add 908 buffers.
 log_cmd repair_timing -hold -hold_margin 10 -verbose
 
-# a resized cell may now overlap its neighbours: it moves with the new ones
-# (cells that repair removed are looked up by name and skipped)
+# a cell resized to another size may now overlap its neighbours: it moves
+# with the new ones, while a swap of flavour stays locked in place (cells
+# that repair removed are looked up by name and skipped)
 set resized 0
+set moved_resized 0
 set still_locked {}
 dict for {name master} $masters {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     continue
   }
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst setPlacementStatus PLACED
+  set now [[$inst getMaster] getName]
+  if {$now ne $master} {
     incr resized
+  }
+  if {[footprint $now] ne [footprint $master]} {
+    $inst setPlacementStatus PLACED
+    incr moved_resized
   } else {
     lappend still_locked $inst
   }
 }
-puts "eco: $resized cells resized"
+puts "eco: $resized cells resized, $moved_resized of them to another size (the rest keep their place and wires)"
 log_cmd detailed_placement
 foreach inst $still_locked {
   $inst setPlacementStatus PLACED
@@ -306,12 +353,13 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
   }
-  if {![dict exists $masters $name] || [[$inst getMaster] getName] ne [dict get $masters $name] \
+  if {![dict exists $masters $name] \
+      || [footprint [[$inst getMaster] getName]] ne [footprint [dict get $masters $name]] \
       || [$inst getLocation] ne [dict get $places $name]} {
     lappend touched $inst
   }
 }
-puts "eco: [llength $touched] cells added, resized or moved"
+puts "eco: [llength $touched] cells added, moved or changed in size"
 
 proc eco_unroute_neighbours {block touched reach} {
   set dbu [$block getDbUnitsPerMicron]
@@ -386,6 +434,24 @@ if {$changed == 0} {
     puts "eco: detailed routing stopped with DRT-1231, routed again with a wider neighbourhood"
     log_cmd global_route -start_incremental
     eco_unroute_neighbours $block $touched 2.16
+    # and every net of the cell whose pin had no access point
+    if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> stuck]} {
+      set inst [$block findInst [string map {\\ {}} $stuck]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $stuck]
+      }
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        puts "eco: nets of [$inst getName] routed again too"
+      } else {
+        puts "eco: cell $stuck of the DRT-1231 message not found"
+      }
+    }
     log_cmd global_route -end_incremental
     log_cmd detailed_route {*}$route_args
   }

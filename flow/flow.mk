@@ -58,7 +58,7 @@ grt_READS = flow/pre_global_route.tcl
 route_READS =
 finish_READS = flow/final_report.tcl
 parasitics_READS = signoff/pukeko_agg.toml signoff/pukeko_agg.limits.toml
-eco_READS = flow/eco.tcl scripts/clock_sink_slew.tcl flow/flow.mk
+eco_READS = flow/eco.tcl scripts/clock_sink_slew.tcl scripts/eco_converged.py flow/flow.mk
 
 # results of each stage, in the order they are written
 synth_WRITES = $(FLOW_RESULTS)/clock_period.txt $(FLOW_RESULTS)/1_*
@@ -242,7 +242,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 # The extraction and the ECO are stages with stamps of their own, after
 # finish, and run only when their stamps differ.
-.PHONY: eco eco-parasitics do-eco-parasitics do-eco do-eco-round2 check-final-db
+.PHONY: eco eco-parasitics do-eco-parasitics do-eco check-final-db
 eco-parasitics: finish
 	@$(call stage_stamp,check,parasitics)
 	@test -f $(STAMP_DIR)/parasitics || $(MAKE) --no-print-directory do-eco-parasitics
@@ -273,28 +273,48 @@ do-eco:
 	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
 	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco.log
 	$(ECO_MAKE) do-6_report do-gds
-	$(MAKE) --no-print-directory do-eco-round2
+	cp $(ECO_RUN)/logs/6_report.json $(ECO_RUN)/logs/6_report_round1.json
+	$(MAKE) --no-print-directory do-eco-rounds
 	@$(call stage_stamp,record,eco)
 
-# Second round on sign-off's extraction of the first round's database. The
-# first round times the nets that it routes again on estimates, and in run
-# r36 its 7,760 rerouted nets took lane 1's S1 to write-back paths from
-# +16.9 ps in its own timing to -38.5 ps in sign-off. This round finds no net
-# to change, and routes nothing, where the first round left every margin.
-do-eco-round2:
+# Further rounds on sign-off's extraction of the previous round's database.
+# The first round times the nets that it routes again on estimates, and in
+# run r36 its 7,760 rerouted nets took lane 1's S1 to write-back paths from
+# +16.9 ps in its own timing to -38.5 ps in sign-off. A round finds no net to
+# change, and routes nothing, where the previous round left every margin.
+# After the second round, a third runs only if the flow's final report of the
+# second (whose extraction read the same slack as sign-off's in runs r36 and
+# r37) shows a setup miss, hold under sign-off's 5 ps goal, or a slew or
+# capacitance miss (scripts/eco_converged.py).
+ECO_ROUNDS ?= 3
+.PHONY: do-eco-round
+do-eco-round:
 	$(STEP_TIME) signoff run signoff/pukeko_agg.toml --only parasitics -j $(NUM_CORES) \
-	  -D run=$(ECO_RUN) --out $(ECO_RUN)/round2
+	  -D run=$(ECO_RUN) --out $(ECO_RUN)/round$(ECO_ROUND)
 	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
 	  ODB=$(ECO_RUN)/results/6_final.odb SDC=$(ECO_RUN)/results/6_final.sdc \
-	  SPEF=$(ECO_RUN)/round2/parasitics/TT.spef LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
-	  SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_PS) OUT=$(ECO_RUN)/clock_slew_round2.txt \
+	  SPEF=$(ECO_RUN)/round$(ECO_ROUND)/parasitics/TT.spef LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	  SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_PS) OUT=$(ECO_RUN)/clock_slew_round$(ECO_ROUND).txt \
 	  $(STEP_TIME) openroad -no_splash -exit -threads $(NUM_CORES) $(abspath scripts/clock_sink_slew.tcl) \
-	  2>&1 | tee $(ECO_RUN)/logs/6_0_clock_slew_round2.log
+	  2>&1 | tee $(ECO_RUN)/logs/6_0_clock_slew_round$(ECO_ROUND).log
 	cd $(FLOW_HOME) && set -o pipefail && source $(ECO_RUN)/objects/vars.sh && \
-	  ECO_SPEF_DIR=$(ECO_RUN)/round2/parasitics ECO_CLOCK_SLEW=$(ECO_RUN)/clock_slew_round2.txt \
+	  ECO_SPEF_DIR=$(ECO_RUN)/round$(ECO_ROUND)/parasitics ECO_CLOCK_SLEW=$(ECO_RUN)/clock_slew_round$(ECO_ROUND).txt \
 	  $(ROUTE_LOCK) $(STEP_TIME) openroad -no_splash -exit -threads $(ROUTE_CORES) \
-	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco_round2.log
+	  $(abspath flow/eco.tcl) 2>&1 | tee $(ECO_RUN)/logs/6_0_eco_round$(ECO_ROUND).log
 	$(ECO_MAKE) do-6_report do-gds
+	cp $(ECO_RUN)/logs/6_report.json $(ECO_RUN)/logs/6_report_round$(ECO_ROUND).json
+
+# rounds after the first, each only while the last one's report misses
+.PHONY: do-eco-rounds
+do-eco-rounds:
+	@set -e; for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  if [ $$round -gt 2 ] && python3 scripts/eco_converged.py $(ECO_RUN)/logs/6_report.json; then \
+	    echo "eco: round $$((round - 1)) converged, no round $$round"; break; \
+	  fi; \
+	  $(MAKE) --no-print-directory do-eco-round ECO_ROUND=$$round; \
+	done
+	python3 scripts/eco_converged.py $(ECO_RUN)/logs/6_report.json || \
+	  echo "eco: the last round's report still misses; sign-off judges it"
 
 # Release bars of both revisions on their signed-off databases, with the lock
 # compared. Each takes the routing lock, since its routing check needs about

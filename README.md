@@ -367,9 +367,9 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make record-figures FLOW_VARIANT=V`, `make quant-record-figures` | for a run record: layout picture by unit, clock tree per unit at SS and FF, five worst setup and hold endpoints per mode, into `build/record/` |
 | `make eco FLOW_VARIANT=V` | the ECO stage on variant V's final database (`flow/eco.tcl`): sign-off's SS and FF extraction read per corner, the platform's kept-out cells set, repair_design, clock drivers of sinks over 57 ps at TT strengthened (`scripts/clock_sink_slew.tcl`), setup repair with 15 ps to spare and hold repair, with every present cell locked, changed nets rerouted (none, no routing), fill, then ORFS's final report and GDS into variant V-eco |
 | `make quant-src`, `quant-place`, `quant-eco`, ... | the drop: `eco/quant/*.patch` applied to a copy in `build/quant/src`, and the base's stages run on it as variant `quant` |
-| `make handoff FLOW_VARIANT=V` | hand-off views of V-eco into `build/handoff/`: GDS, database, abstract LEF, Liberty at SS, TT and FF (estimates), netlists, SPEF per corner, a standalone SDC per mode and corner, pin order |
+| `make handoff FLOW_VARIANT=V` | hand-off views of V-eco into `build/handoff/`: GDS, database, abstract LEF, a setup and a hold Liberty view per mode and corner with sign-off's OCV (`lib/pukeko_agg_MODE_CORNER_setup.lib` and `_hold.lib`, `scripts/handoff_timing_view.tcl`, one corner a session), netlists, SPEF per corner, a standalone SDC per mode and corner, pin order |
 | `make handoff-sdc-check FLOW_VARIANT=V` | each standalone SDC of the hand-off read on the final database with its SPEF, worst setup and hold against sign-off's within 1 ps (`HANDOFF_TIMING` names the sign-off run's timing folder) |
-| `make flat-timing FLOW_VARIANT=V` | the test top of two engines (`tests/cases/flat_top/flat_top.v`, from `make flat-top`) timed in sta at SS, TT and FF, flat from netlist and SPEF in func and shift and with the Liberty views in func, compared with sign-off's block-alone figures and between the two (`scripts/flat_compare.tcl`) |
+| `make flat-timing FLOW_VARIANT=V` | the test top of two engines (`tests/cases/flat_top/flat_top.v`, from `make flat-top`) timed in sta at SS, TT and FF, flat from netlist and SPEF in func and shift and with the Liberty views in func, compared with sign-off's block-alone figures and between the two (`scripts/flat_compare.tcl`: fails where the views are more than 5 ps optimistic on a port path) |
 | `make rehearsal-synth`, `rehearsal-metal`, `rehearsal-signoff` | the rehearsal of a metal-only fix (`eco/rehearsal/`, not shipped): patched copy and its synthesis, the metal-only ECO stage on the base's final database (spares rewired by `eco/rehearsal/metal_patch.tcl`, the changed nets routed with the rest held by `flow/metal_route.py`, that wiring put back and checked by the router in the base's database with the clock nets' non-default rule set aside, then their rule and wiring put back, by `flow/metal_eco.tcl`), and its sign-off with `signoff/pukeko_agg_rehearsal.toml` |
 | `make metal-route-trial` | a trial, not a stage: the detailed router's first passes on the base's final database with nothing changed, with the clock nets' non-default rule kept and set aside (`flow/metal_route_trial.tcl`; run r31) |
 | `make rehearsal-picture` | the fix's region on the metal-only stage's database, routed nets bright (`scripts/fix_picture.py`), into `build/record/rehearsal-metal/` |
