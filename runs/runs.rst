@@ -343,3 +343,12 @@ commit.
      - 0 at global route
      - 0 judged
      - 191.7 x 159.84 um, 53.2% final
+   * - :doc:`r38 <r38_drop_eco_two_rounds>`
+     - be6f278 (drop, both ECO rounds in one stage)
+     - drop ECO, two rounds; sign-off FAIL on setup (3 endpoints) and record; 79.492 mW (14.625 mW own)
+     - -30.3 ps (SS)
+     - -0.046 ns
+     - +6.9 ps (FF)
+     - 0 at global route
+     - 0 judged
+     - 191.7 x 159.84 um, 54.5% final
