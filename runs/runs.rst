@@ -352,3 +352,12 @@ commit.
      - 0 at global route
      - 0 judged
      - 191.7 x 159.84 um, 54.5% final
+   * - :doc:`r39 <r39_drop_eco_estimates>`
+     - 88ddef5 (ECO stage only, on r38's routed drop)
+     - drop ECO, first round, stopped; flow report only
+     - -8.0 ps (SS, flow report)
+     - not read
+     - +4.4 ps (FF, flow report)
+     - 0 at global route
+     - not judged
+     - 191.7 x 159.84 um
