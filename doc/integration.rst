@@ -198,6 +198,21 @@ invalid flag. The full rules, including a target out of range, are in the
 interface specification (``doc/interface.rst``, section "Revision with
 quantize (final RTL drop)").
 
+Result bits 142 and 143 in the base, and bit 143 in the drop, are spare:
+they read 0, and the result FIFO stores them in each of its 15 entries and
+in its output register so that a metal-only fix can drive them from spare
+cells without new flip-flops (the rehearsal revision drives bit 143 that
+way, ``eco/rehearsal/``). Those stored bits are neither reset nor loaded in
+reset, so sign-off's equivalence of the layout with the RTL cannot rely on
+their start value, and proves them only over 20,000 random cycles: 32
+compare points of the base and 16 of the drop (``not a full proof`` in the
+``rtl`` check's note, runs r35 and r38). Equivalence with the synthesized
+netlist (``equiv``) covers them in full. Loading them in reset (the local
+reset added to the store entries' gate enables and to the output
+register's select) made the proof full on synthesized netlists at no cost
+in cells and without losing the hook; it changes the RTL after the
+re-close of release 1.2 began and was not taken.
+
 A flush result is transferred at most 16 rising edges after its record,
 with ``res_ready`` held high and no other records in the way. The base takes
 13 and the drop 14 (r23). The result FIFO has 16 entries, and the block holds one credit per
