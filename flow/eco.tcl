@@ -276,7 +276,19 @@ puts "eco: [llength $slew_drivers] drivers of nets over the slew limit, $resized
 # Setup with 15 ps to spare. Nets that the ECO changes are timed here on
 # estimates until they are routed again, and in run r21 the ECO's +5.6 ps
 # came out at -4.3 ps in sign-off (lane 2, flush_total[91]).
-log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+# Moves that add or remove buffers can stop the repair with RSZ-0074 where a
+# net's global route tree cannot be built on the routed database (the clean
+# run of 88ddef5, base, second round: g_lane[0].u_lane/net8299 of the
+# buffer place8300, "found route to 2 pins, expected 12", also with
+# -skip_buffering). The repair then goes on from where it stopped with
+# flavour swaps, sizing and pin swaps only; any other error stops the ECO.
+if {[catch {log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: setup repair stopped with RSZ-0074, going on with flavour swaps, sizing and pin swaps"
+  log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -sequence "vt_swap,sizeup,swap" -verbose
+}
 
 # The platform bars every *xp* cell, the HB delay cells too; hold repair
 # needs them (flow/post_cts.tcl), and only hold repair may use them.
