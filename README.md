@@ -29,41 +29,59 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
 - Clock gates on the registers that hold still (35 in the base, 36 in the
   drop; `doc/plan.rst`, "Clocks, reset and modes" and "Power"). The
   block's own logic and clock tree fell from 20.18 mW (run r35, release
-  1.1's base rebuilt) to 14.25 mW (runs r36, r37), under the goal of
-  16.1 mW; the total from 85.05 to 79.13 mW. The testbench (locked) passes
-  with the release figures, and hand mutants of review findings P1 and P4
-  are caught by it (`tb/README.rst`); a directed test of P1 runs in CI.
-- Hold margin: the ECO reads the port budgets again on sign-off's
-  extraction and repairs hold with 10 ps to spare, outputs 50 ps above
-  their budget for chip tops; a second ECO round on sign-off's extraction
-  of the first round's result (`do-eco-round2`). Base hold +8.1 ps (r37).
+  1.1's base rebuilt) to 14.25 mW in the base (runs r36, r37) and from
+  20.75 to 14.63 mW in the drop (run r38), under the goals of 16.1 and
+  16.6 mW; the totals from 85.05 to 79.13 mW and from 85.61 to 79.49 mW.
+  The testbench (locked) passes with the release figures, and hand
+  mutants of review findings P1 and P4 are caught by it (`tb/README.rst`);
+  a directed test of P1 runs in CI.
+- The ECO stage (`flow/eco.tcl`, `flow/flow.mk`): port budgets read again
+  on sign-off's extraction, hold repaired with 10 ps to spare, outputs
+  50 ps above their budget for chip tops, and further rounds on sign-off's
+  extraction of the previous round (`do-eco-rounds`: the second always, a
+  third when the flow's final report of the second misses setup, 5 ps of
+  hold, slew or capacitance, `scripts/eco_converged.py`). Since commit
+  88ddef5 the nets that a round changes are timed on placement estimates
+  at 1.3 times the platform's wire values, where they had been timed on
+  wire load models with no wire (run r38: +15.1 ps in the ECO, -30.3 ps in
+  sign-off), and threshold-flavour swaps keep their wires. Since 3c41d25
+  a setup repair that stops with RSZ-0074 goes on without buffer moves.
+  On the drop the first round now ends at -8.0 ps of setup after routing
+  (r39; r38's first round: -31.7 ps), the second at +10.9 ps with hold
+  +4.0 ps in the flow's final report (run r40, in progress).
+- Run r40, in progress at this commit: the clean run of 88ddef5 (a fresh
+  clone, `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_ARGS=--record`)
+  built both revisions to the final report and the base's first ECO round
+  (-21.2 ps setup, +0.5 ps hold in the flow's report), and stopped in the
+  base's second round on RSZ-0074. The base's later rounds and sign-off
+  continue on that build with 3c41d25; the drop's rounds run on this
+  checkout's build, whose drop stages are the same (r39), since one
+  routing lock cannot serve both revisions' rounds in time. Its record
+  comes with its results; `runs/signoff.csv` still holds release 1.1's
+  figures.
 - Spare cells get their supply pins at insertion; `make power-table`;
   `make release-bars` under the routing lock; the floorplan check reads
   open items from `signoff/pending`.
-- The base of run r37 passes every sign-off check but one slew pin (0.332
-  ns against 0.32 at SS) and the record. The drop's patches are carried
-  onto the new RTL (bench, coverage and mutants pass) but the drop was not
-  re-closed: its flow reached global route only. The rehearsal, hand-off,
-  new timing views, flat timing and the release bars were not run on the
-  new RTL. These stand in `signoff/pending` and below.
-- Hand-off timing views now carry sign-off's OCV, with a setup and a hold
-  view per mode and corner (`scripts/handoff_timing_view.tcl`). On run
-  r35's base they are at most 0.13 ps optimistic against flat timing on
-  every port path at SS, TT and FF (setup pessimism 9.4 to 11.3 ps), where
-  release 1.1's views fail the same comparison by 49.9 ps; flat timing now
-  joins each output's wire to the top's net, and `in0_ready`'s flat output
-  hold at FF reads +4.87 ps. The drop's views were not made.
+- Hand-off timing views carry sign-off's OCV, with a setup and a hold view
+  per mode and corner, written one corner a session
+  (`scripts/handoff_timing_view.tcl`). On run r35's base they are at most
+  0.13 ps optimistic against flat timing on every port path at SS, TT and
+  FF (setup pessimism 9.4 to 11.3 ps), where release 1.1's views fail the
+  same comparison by 49.9 ps; flat timing joins each output's wire to the
+  top's net, and `in0_ready`'s flat output hold at FF reads +4.87 ps. The
+  rehearsal, hand-off, flat timing and the release bars were not run on
+  the clock-gated RTL.
 - Equivalence: sign-off's `rtl` check leaves 32 compare points of the base
   (bits 142 and 143 of the result FIFO's 15 store entries and output
-  register) and 16 of the drop (bit 143) to 20,000 random cycles, as run
-  r35 showed (`not a full proof: 32 of 27301 compare points`); `equiv`
-  proves them against the synthesized netlist. They hold a constant 0 from
-  a tie cell but are neither reset nor loaded in reset, so the prover
-  cannot rely on their start value. They are kept because a metal-only fix
-  drives them from spare cells, as the rehearsal does with bit 143. Adding
-  the local reset to their gate enables and the output register's select
-  made the proof full on synthesized netlists with no hook lost; it needs
-  a new re-close and was not taken.
+  register) and 16 of the drop (bit 143) to 20,000 random cycles (runs
+  r35, r38); `equiv` proves them against the synthesized netlist. They
+  hold a constant 0 from a tie cell but are neither reset nor loaded in
+  reset, so the prover cannot rely on their start value. They are kept
+  because a metal-only fix drives them from spare cells, as the rehearsal
+  does with bit 143 (`doc/integration.rst`, "Host protocol"). Adding the
+  local reset to their gate enables and the output register's select made
+  the proof full on synthesized netlists with no hook lost; it needs a new
+  re-close and was not taken.
 
 **Release 1.1 is commit 6ab332d, the signed-off release.** Release 1.0
 (commit e55a1ba) stays buildable from its commit. Release 1.1 adds spare
@@ -289,17 +307,21 @@ What is open:
   its 20 s of CPU. CI runs the function checks before placement with cores
   of their own for that reason (r18). The other survivors change no output
   by our reasoning (`tb/README.rst`).
-- Flat timing (r24, r26): the views' output-hold optimism at SS (46.4 and
-  46.6 ps against the 40 ps that `scripts/flat_compare.tcl` allows) and
-  `in0_ready`'s output hold of -0.9 ps at FF into a top flip-flop clocked
-  at the block's mean arrival (base). The block meets its port budget (0
-  ps output hold); no output hold margin was added in the flow or ECO.
-- The base's hold of +0.7 ps at FF (r24, r26; the `scan_in[4]` input path)
-  is thin: the hold margins in the flow and the ECO were not raised.
-- Spare gates get their supply connections in the ECO stage, because the
-  placement hook makes them dont_touch and `global_connect` skips such
-  cells; moving that into `flow/spare_cells.tcl` changes the placement
-  stage and needs a new clean run.
+- Release 1.1's flat timing (r24, r26): its views' output-hold optimism
+  at SS (46.4 and 46.6 ps against the 40 ps that `scripts/flat_compare.tcl`
+  then allowed), `in0_ready`'s output hold of -0.9 ps at FF into a top
+  flip-flop, the base's hold of +0.7 ps at FF, and spare gates joined to
+  their supplies in the ECO stage. Main replaces the views (at most 0.13 ps
+  optimistic on r35's base, 5 ps allowed), adds output hold margin in the
+  flow and the ECO, a 5 ps hold goal, and joins the spare gates at
+  insertion; these stand for release 1.1 until release 1.2 is declared.
+- ECO rounds take 40 to 80 minutes each at 12 threads (runs r38 to r40),
+  since the router sweeps the whole die even for a hundred nets, and a
+  DRT-1231 stop reroutes a wider neighbourhood. A clean run with three
+  rounds a revision holds the routing lock for about four hours.
+- An ECO script edited while a round runs breaks that round's end (the
+  interpreter reads the file as it goes: run r40's drop, second round,
+  stopped after writing its database with "Ambiguous command name").
 - The drop's flush unit spreads its clock arrival by 66.5 ps at SS in r24
   (base 76.5 ps); the r23 trace found a routing detour of one leaf net, and
   the flow was not changed (`runs/r24_spare_cells.rst`).
