@@ -22,21 +22,22 @@ pukeko_agg_quant,bench_flush_latency_cycles,14
 pukeko_agg_quant,bench_hot_per_kcycle,500
 pukeko_agg_quant,bench_split_per_kcycle,2000
 pukeko_agg_quant,bench_uniform_per_kcycle,1653
-pukeko_agg_quant,cell_area_um2,9787.54
-pukeko_agg_quant,cells_over_base_pct,1.58624
+pukeko_agg_quant,cell_area_um2,9870.56
+pukeko_agg_quant,cells_over_base_pct,-4.2713
 pukeko_agg_quant,core_area_um2,29886.7
 pukeko_agg_quant,die_area_um2,30641.3
 pukeko_agg_quant,excepted_endpoints,2
 pukeko_agg_quant,exceptions,5
-pukeko_agg_quant,hold_slack_ns,0.005698
-pukeko_agg_quant,l_core_utilisation_pct,54.1994
+pukeko_agg_quant,hold_slack_ns,0.008782
+pukeko_agg_quant,l_core_utilisation_pct,54.5377
 pukeko_agg_quant,max_delays_ns,1.25
+pukeko_agg_quant,own_power_mw,14.6205
 pukeko_agg_quant,period_ns,1.25
-pukeko_agg_quant,power_mw,85.607
-pukeko_agg_quant,setup_slack_ns,0.002694
-pukeko_agg_quant,synth_cells,71279
-pukeko_agg_quant,timed_endpoints,37523
-pukeko_agg_quant,wire_length_um,519099
+pukeko_agg_quant,power_mw,79.4874
+pukeko_agg_quant,setup_slack_ns,0.015458
+pukeko_agg_quant,synth_cells,67169
+pukeko_agg_quant,timed_endpoints,37559
+pukeko_agg_quant,wire_length_um,548185
 pukeko_agg_rehearsal,bench_cycles,16149
 pukeko_agg_rehearsal,bench_flush_latency_cycles,13
 pukeko_agg_rehearsal,bench_hot_per_kcycle,500
