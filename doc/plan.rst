@@ -626,6 +626,15 @@ workload (27 and 35 quiet registers each), so a gate would cost about as
 much as it saves. The spare flip-flops stay on the free clock, because a
 fix that uses one must find it clocked.
 
+The drop with the same gates (36, one more for its quantize stage) was
+re-closed in run r40: 79.487 mW against release 1.1's 85.607 mW, and
+14.621 mW in its own logic and clock tree against 20.75 mW (goal
+16.6 mW), of which the lanes 8.057 mW, the clock tree 3.244 mW, the two
+ingress units 1.701 mW, flush 0.436 mW, dispatch 0.373 mW and the result
+FIFO 0.095 mW (``make power-table`` on that run's sign-off,
+``runs/r40_reclose.rst``). Release 1.1's drop was not measured by unit:
+its run r26 stopped at the figure of the whole block.
+
 
 Revision with quantize (final RTL drop)
 ---------------------------------------
