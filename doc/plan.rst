@@ -632,8 +632,9 @@ re-closed in run r40: 79.487 mW against release 1.1's 85.607 mW, and
 16.6 mW), of which the lanes 8.057 mW, the clock tree 3.244 mW, the two
 ingress units 1.701 mW, flush 0.436 mW, dispatch 0.373 mW and the result
 FIFO 0.095 mW (``make power-table`` on that run's sign-off,
-``runs/r40_reclose.rst``). Release 1.1's drop was not measured by unit:
-its run r26 stopped at the figure of the whole block.
+``runs/r40_reclose.rst``). Release 1.1's drop has no table by unit here:
+run r35 rebuilt only the base to sign-off, and r26's sign-off folders were
+not kept.
 
 
 Revision with quantize (final RTL drop)
