@@ -20,10 +20,12 @@ How it ran
 - Base: on that clone, pulled to 3c41d25, ``make do-eco-rounds
   FLOW_VARIANT=base`` ran the second round and the third, which the flow's
   report asks for (hold +3.55 ps). The third round was killed by the
-  memory killer beside the drop's sign-off and record figures, and runs
-  again; sign-off of the base follows it. A sign-off run on the second
-  round's database (``signoff run signoff/pukeko_agg.toml -D run=...``, no
-  abstract LEF written, no ``--record``) is given below.
+  memory killer beside the drop's sign-off and record figures, and ran
+  again alone (``make do-eco-round ECO_ROUND=3``); the ECO stage's stamp
+  was recorded and ``make signoff-base NUM_CORES=8 ROUTE_CORES=12
+  SIGNOFF_ARGS=--record`` signed it off. A sign-off run on the second
+  round's database (no abstract LEF written, no ``--record``) is given at
+  the end.
 - Drop: in this checkout's build, whose drop stages are those of the
   clone (r39), ``make do-eco-rounds FLOW_VARIANT=quant`` ran the second and
   third rounds after r39's first, the ECO stage's stamp was recorded, and
@@ -46,6 +48,7 @@ rev.    round   setup / hold after routing   cells resized / hold cells   nets r
 ======  ======  ===========================  ===========================  ================
 base    1       -21.2 / +0.5 ps              7 / 35                       1,106 + 6,411
 base    2       +14.8 / +3.6 ps              23 / (repair to +10 ps)      117 + 908
+base    3       +16.8 / +3.5 ps              1 / few                      18 + 184
 drop    1       -8.0 / +4.4 ps (r39)         93 / 104                     734 + 5,173
 drop    2       +10.9 / +4.0 ps              3 / 31                       104 + 989 + 1,073
 drop    3       +15.5 / +6.6 ps              2 / 11                       66 + 601
@@ -55,6 +58,25 @@ The base's second round stopped on RSZ-0074 after 6 resizes and went on
 with flavour swaps, sizing and pin swaps (-21.2 to +15.3 ps in its own
 timing). The drop's second round met DRT-1231 and routed 1,073 more nets
 within 2.16 um. Rounds took 12 to 81 minutes at 12 threads, 27 to 32 GB.
+
+Base: SIGNOFF PASS
+------------------
+
+``build/signoff-base.out`` of the clone::
+
+  SIGNOFF PASS pukeko_agg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+  figures: ... synth_cells=64887 ... power_mw=79.126 setup_slack_ns=0.016791
+           hold_slack_ns=0.005771 ... own_power_mw=14.251
+
+The own checks passed: floorplan and scan rules on the final database
+(53.1% of the L-shaped core, SLVT 22.8% of 72,729 cells), scan shift of
+8,496 flip-flops, reset simulation, 756 spare cells as placed. Clock slew
+at TT 35.6 ps, port skew at SS 50.4 ps, static IR drop 1.56% (VDD).
+``--record`` wrote the base's row, copied into ``runs/signoff.csv``.
+Against release 1.1's base (r35): 85.053 to 79.126 mW, own logic and clock
+tree 20.184 to 14.251 mW (goal 16.1), setup +10.3 to +16.8 ps, hold +0.7
+to +5.8 ps (goal 5). The base's layout picture and clock table of this run
+were not made in the session's time.
 
 Drop: SIGNOFF PASS
 ------------------
@@ -123,7 +145,7 @@ POWER_CONFIG=signoff/pukeko_agg_quant.toml``, mW)::
 .. image:: img/r40_quant_units.png
    :alt: the drop after r40's third ECO round, cells coloured by unit
 
-Base after its second round (not the signed-off stage)
+Base after its second round (before the third)
 ------------------------------------------------------
 
 ``signoff run signoff/pukeko_agg.toml -j 4 -D run=<clone>/build/pukeko_agg/base-eco``

@@ -363,10 +363,10 @@ commit.
      - 191.7 x 159.84 um
    * - :doc:`r40 <r40_reclose>`
      - 88ddef5 clean clone, then 3c41d25 (ECO rounds)
-     - drop: SIGNOFF PASS, 79.487 mW (14.621 own); base: second round passes every check but the LEF and record, third round and sign-off running
-     - +15.5 ps drop, +14.8 ps base (SS)
+     - both SIGNOFF PASS (not one clean run): base 79.126 mW (14.251 own), drop 79.487 mW (14.621 own)
+     - +16.8 ps base, +15.5 ps drop (SS)
      - 0
-     - +8.8 ps drop, +5.8 ps base (FF)
+     - +5.8 ps base, +8.8 ps drop (FF)
      - 0 at global route
      - 0 judged
      - 191.7 x 159.84 um, 54.5% final (drop)

@@ -4,19 +4,20 @@ pukeko_agg,bench_flush_latency_cycles,13
 pukeko_agg,bench_hot_per_kcycle,500
 pukeko_agg,bench_split_per_kcycle,2000
 pukeko_agg,bench_uniform_per_kcycle,1653
-pukeko_agg,cell_area_um2,9642.28
+pukeko_agg,cell_area_um2,9529.68
 pukeko_agg,core_area_um2,29886.7
 pukeko_agg,die_area_um2,30641.3
 pukeko_agg,excepted_endpoints,2
 pukeko_agg,exceptions,5
-pukeko_agg,hold_slack_ns,0.000699
+pukeko_agg,hold_slack_ns,0.005771
 pukeko_agg,max_delays_ns,1.25
+pukeko_agg,own_power_mw,14.2507
 pukeko_agg,period_ns,1.25
-pukeko_agg,power_mw,85.0526
-pukeko_agg,setup_slack_ns,0.010253
-pukeko_agg,synth_cells,70166
+pukeko_agg,power_mw,79.126
+pukeko_agg,setup_slack_ns,0.016791
+pukeko_agg,synth_cells,64887
 pukeko_agg,timed_endpoints,35871
-pukeko_agg,wire_length_um,527836
+pukeko_agg,wire_length_um,519337
 pukeko_agg_quant,bench_cycles,16152
 pukeko_agg_quant,bench_flush_latency_cycles,14
 pukeko_agg_quant,bench_hot_per_kcycle,500

@@ -49,16 +49,13 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
   On the drop the first round now ends at -8.0 ps of setup after routing
   (r39; r38's first round: -31.7 ps), the second at +10.9 ps with hold
   +4.0 ps in the flow's final report (run r40, in progress).
-- **The drop is signed off on main in run r40** (`runs/r40_reclose.rst`):
-  `SIGNOFF PASS pukeko_agg_quant: 30 passed`, setup +15.5 ps, hold
-  +8.8 ps, 79.487 mW with 14.621 mW own, the own checks passing; its row of
-  `runs/signoff.csv` is r40's. It ran its ECO rounds in this checkout's
-  build, not in one clean `make signoff`, so it is not yet release 1.2.
-  The base's second round passes every sign-off check but the abstract
-  LEF and the record in a run outside `make signoff-base` (setup +14.8 ps,
-  hold +5.8 ps, 14.251 mW own); its third round, which the recipe runs
-  since the flow's report reads hold 3.55 ps, was killed by the memory
-  killer beside the drop's record figures and runs again.
+- **Both revisions are signed off on main in run r40**
+  (`runs/r40_reclose.rst`), but not in one clean `make signoff`, so this
+  is not yet release 1.2. Base: `SIGNOFF PASS pukeko_agg: 28 passed`,
+  setup +16.8 ps, hold +5.8 ps, 79.126 mW with 14.251 mW own (goal 16.1).
+  Drop: `SIGNOFF PASS pukeko_agg_quant: 30 passed`, setup +15.5 ps, hold
+  +8.8 ps, 79.487 mW with 14.621 mW own (goal 16.6). The own checks pass
+  on both; both rows of `runs/signoff.csv` are r40's.
 - Run r40: the clean run of 88ddef5 (a fresh
   clone, `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_ARGS=--record`)
   built both revisions to the final report and the base's first ECO round
@@ -67,7 +64,8 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
   continue on that build with 3c41d25; the drop's rounds ran on this
   checkout's build, whose drop stages are the same (r39), since one
   routing lock could not serve both revisions' rounds in time.
-  `runs/signoff.csv` holds release 1.1's figures for the base.
+  The base's third round was lost once to the memory killer and ran
+  again alone before its sign-off.
 - Spare cells get their supply pins at insertion; `make power-table`;
   `make release-bars` under the routing lock; the floorplan check reads
   open items from `signoff/pending`.
@@ -237,13 +235,11 @@ and FF, netlists, SPEF per corner, SDC per mode, pin order);
 
 The table gives the signed-off release's figures (release 1.1: runs r26
 and r35 for the base, which give the same figures, and r26 for the drop)
-and main's clock-gated base of run r37, which is not signed off (its
-second ECO round of run r40 passes every check but the abstract LEF and
-record: setup +14.8 ps, hold +5.8 ps, 79.13 mW with 14.25 mW own), and
-main's drop, signed off in run r40 but not released. Release 1.0's figures
+and main's two clock-gated revisions, signed off in run r40 but not in
+one clean run, so not released. Release 1.0's figures
 stay in `runs/r23_release_signoff.rst`.
 
-| target (specification) | release 1.1 base (r26, r35) | release 1.1 drop (r26) | main's base (r37, not signed off) | main's drop (r40, SIGNOFF PASS, not released) | source |
+| target (specification) | release 1.1 base (r26, r35) | release 1.1 drop (r26) | main's base (r40, SIGNOFF PASS, not released) | main's drop (r40, SIGNOFF PASS, not released) | source |
 |---|---|---|---|---|---|
 | split lanes: 2 records per cycle | 2000 per 1,000 cycles | 2000 | 2000 | 2000 | bench |
 | hot group: 1 record per 2 cycles | 500 per 1,000 cycles | 500 | 500 | 500 | bench |
@@ -253,13 +249,13 @@ stay in `runs/r23_release_signoff.rst`.
 | coverage: 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | coverage |
 | mutants: 85% of 30, 70% of 20 in control | 90%, 95% | 90%, 95% | 86.7% (26 of 30), 95% | 90%, 95% | mutants |
 | size about 48,000 cells (ceiling 96,000) | 70,166 after synthesis | 71,279 | 64,887 | 67,169 | size |
-| utilization 52% at RTL freeze | 53.6% final | 54.2% final | 49.6% placed (pending), 53.2% final | 54.5% final | own check |
+| utilization 52% at RTL freeze | 53.6% final | 54.2% final | 49.6% placed (pending), 53.1% final | 54.5% final | own check |
 | SLVT at most 32% of cells | 24.4% | 24.5% | 22.8% | 21.5% | own check |
-| setup at SS, 800 MHz, func | +10.3 ps | +2.7 ps | +13.5 ps | +15.5 ps | slack |
-| hold at FF, func and shift (goal 5 ps from release 1.2) | +0.7 ps | +5.7 ps | +8.1 ps | +8.8 ps | slack, goals |
-| clock slew at most 60 ps | 52.3 ps | within | 37.9 ps | 43.0 ps | clocks |
-| port skew at most 62.5 ps | 41.2 ps | within | 51.4 ps | 24.8 ps | clocks |
-| slew at most 320 ps | pass | pass | 332.3 ps at one flush pin (pending) | pass | electrical |
+| setup at SS, 800 MHz, func | +10.3 ps | +2.7 ps | +16.8 ps | +15.5 ps | slack |
+| hold at FF, func and shift (goal 5 ps from release 1.2) | +0.7 ps | +5.7 ps | +5.8 ps | +8.8 ps | slack, goals |
+| clock slew at most 60 ps | 52.3 ps | within | 35.6 ps | 43.0 ps | clocks |
+| port skew at most 62.5 ps | 41.2 ps | within | 50.4 ps | 24.8 ps | clocks |
+| slew at most 320 ps | pass | pass | pass | pass | electrical |
 | static IR drop 3% per rail | 1.56% | within | 1.56% | 1.56% | ir |
 | power, workload run at TT | 85.05 mW, 20.18 mW own | 85.61 mW, 20.75 mW own (r34) | 79.13 mW, 14.25 mW own (goal 16.1) | 79.49 mW, 14.62 mW own (goal 16.6) | power, goals |
 | routing, DRC, LVS | clean | clean | clean | clean | routing, drc, lvs |
