@@ -75,8 +75,28 @@ at TT 35.6 ps, port skew at SS 50.4 ps, static IR drop 1.56% (VDD).
 ``--record`` wrote the base's row, copied into ``runs/signoff.csv``.
 Against release 1.1's base (r35): 85.053 to 79.126 mW, own logic and clock
 tree 20.184 to 14.251 mW (goal 16.1), setup +10.3 to +16.8 ps, hold +0.7
-to +5.8 ps (goal 5). The base's layout picture and clock table of this run
-were not made in the session's time.
+to +5.8 ps (goal 5).
+
+Worst endpoints and clock tree at SS (``make record-figures
+FLOW_VARIANT=base`` on the clone)::
+
+  max slack, mode func, corner SS
+    16.8 ps  g_lane[2].u_lane/s1_negative$_DFF_P_/QN  ->  g_lane[2].u_lane/flush_total[122]$_SDFF_PP0_/D
+    17.1 ps  g_lane[0].u_lane/s1_leading_zeros[4]$_SDFF_PP0_/QN  ->  g_lane[0].u_lane/flush_total[26]$_SDFF_PP0_/D
+  min slack, mode func, corner FF
+     5.8 ps  u_flush/f4_kept[0]$_DFF_P_/QN  ->  u_flush/f3_magnitude[63]$_DFF_P_/SI
+     9.0 ps  u_egress/store[1014]$_DFF_P_/QN  ->  u_egress/res_data[27]$_DFFE_PP_/SI
+
+  unit                    sinks     min     max    mean    skew
+  lane 0 / 1 / 2           1303   315.0   387.4   344.0    30.8 / 36.0 / 64.1
+  flush                    1156   325.7   388.9   351.1    63.2
+  egress, result FIFO      2320   311.1   347.7   321.4    36.6
+  ingress 0 / 1         463/463   310.6   336.4   326.0    16.0 / 19.9
+  dispatch                  112   317.7   357.1   338.3    39.4
+  block, registers         8497   310.6   388.9   336.6    78.3
+
+.. image:: img/r40_units.png
+   :alt: the base after r40's third ECO round, cells coloured by unit
 
 Drop: SIGNOFF PASS
 ------------------
