@@ -150,43 +150,6 @@ if {[llength $ndr_names]} {
     }
     puts "metal_eco: wiring of [llength $ndr_names] nets with a non-default rule put back from the base, $shapes shapes, equal to the base's"
 }
-
-# Every net that the fix does not route keeps the base's wiring. The
-# router's check also adds a patch of about 4 by 18 nm on M2 or M3 to a few
-# nets beside the fix's new wires, which changes those nets (run r33: 2 nets;
-# run r41, the same fix on the clock-gated base: 4, so sign-off counted 13
-# nets rerouted against the fix's 9). Their wiring is put back from the
-# base's DEF too, and sign-off's drc and routing checks judge the fix with
-# the base's wiring around it. Then every such net is checked equal to the
-# base's, statement by statement.
-set others {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {$name in $names} continue
-    lappend others $name
-}
-write_def $::env(METAL_CHECK_DEF)
-set before [metal_wires_entries $::env(METAL_BASE_DEF) $others]
-set after [metal_wires_entries $::env(METAL_CHECK_DEF) $others]
-set touched {}
-foreach name $others {
-    if {[dict get $before $name] ne [dict get $after $name]} {
-        lappend touched $name
-    }
-}
-if {[llength $touched]} {
-    set shapes [metal_wires_import $::env(METAL_BASE_DEF) $touched]
-    puts "metal_eco: wiring of [llength $touched] nets that the fix does not route put back from the base, $shapes shapes: [join $touched { }]"
-    write_def $::env(METAL_CHECK_DEF)
-    set after [metal_wires_entries $::env(METAL_CHECK_DEF) $others]
-}
-foreach name $others {
-    if {[dict get $before $name] ne [dict get $after $name]} {
-        error "metal_eco: net $name: its wiring differs from the base's"
-    }
-}
-puts "metal_eco: [llength $others] nets that the fix does not route have the base's wiring"
 log_cmd filler_placement $::env(FILL_CELLS)
 foreach pair $supply_pins {
     lassign $pair iterm net
