@@ -370,3 +370,30 @@ commit.
      - 0 at global route
      - 0 judged
      - 191.7 x 159.84 um, 54.5% final (drop)
+   * - :doc:`r41 <r41_clean_run>`
+     - a38659e clean clone
+     - clean ``make signoff`` of both revisions, in progress (see its record)
+     - see its record
+     - see its record
+     - see its record
+     - 0 at global route
+     - not judged yet
+     - 191.7 x 159.84 um
+   * - :doc:`r42 <r42_metal_rehearsal_clock_gated>`
+     - a38659e, then 74c9947 (reverted in 6e99f2e)
+     - rehearsal's metal-only fix on r40's base; SIGNOFF FAIL on goals (13 nets rerouted, goal 12), then on routing (4 corner-spacing violations with the neighbours' wiring put back)
+     - +16.8 ps (SS)
+     - 0
+     - +5.8 ps (FF)
+     - none (metal-only)
+     - 4 corner-spacing (second stage), 0 (first)
+     - 191.7 x 159.84 um
+   * - :doc:`r43 <r43_views_and_bars_r40>`
+     - a38659e, on r40's databases
+     - release bars, hand-off, SDC check and flat timing of both revisions
+     - +16.8 ps base, +15.5 ps drop (SS)
+     - 0
+     - +5.8 ps base, +8.8 ps drop (FF)
+     - none (no new layout)
+     - 0 judged
+     - 191.7 x 159.84 um

@@ -23,8 +23,11 @@ same file as run r22 (equal MD5).
 
 ## Status
 
-**Main is working toward release 1.2 (power recovery), not yet signed
-off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
+**Main is working toward release 1.2 (power recovery), not yet
+released.** Release 1.1 (commit 6ab332d) stays the signed-off release. Both
+revisions of main are signed off in run r40, but not yet in one clean
+`make signoff` (run r41 is in progress), and the rehearsal of a metal-only
+fix misses its goal on the clock-gated base (run r42). On main:
 
 - Clock gates on the registers that hold still (35 in the base, 36 in the
   drop; `doc/plan.rst`, "Clocks, reset and modes" and "Power"). The
@@ -48,7 +51,7 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
   a setup repair that stops with RSZ-0074 goes on without buffer moves.
   On the drop the first round now ends at -8.0 ps of setup after routing
   (r39; r38's first round: -31.7 ps), the second at +10.9 ps with hold
-  +4.0 ps in the flow's final report (run r40, in progress).
+  +4.0 ps in the flow's final report (run r40).
 - **Both revisions are signed off on main in run r40**
   (`runs/r40_reclose.rst`), but not in one clean `make signoff`, so this
   is not yet release 1.2. Base: `SIGNOFF PASS pukeko_agg: 28 passed`,
@@ -66,6 +69,38 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
   routing lock could not serve both revisions' rounds in time.
   The base's third round was lost once to the memory killer and ran
   again alone before its sign-off.
+- **Run r41, one clean `make signoff NUM_CORES=8 ROUTE_CORES=12
+  SIGNOFF_ARGS=--record` of a38659e from a fresh clone, is in progress**
+  (`runs/r41_clean_run.rst`). CLEANRUN
+  With three ECO rounds a revision, a clean run holds the routing lock
+  for about 7 hours (two detailed routes of 51 to 67 minutes and six
+  rounds of 31 to 81 minutes at 25 to 33 GB, which cannot run side by side
+  in 48 GB), against 2 h 55 min for release 1.1 (r26). Its build folder is
+  kept; the same command on it goes on from the stage stamps.
+- **Release bars, hand-off and flat timing on run r40's databases** (run
+  r43, `runs/r43_views_and_bars_r40.rst`). The base's release bar:
+  `SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna,
+  levels, faults`, lock and record compared; the drop's: `SIGNOFF PASS pukeko_agg_quant: 31
+  passed; not applicable: antenna, levels, faults`. `make handoff` wrote
+  every view of both revisions; `make handoff-sdc-check` gives sign-off's
+  worst setup and hold within 1 ps for all 6 SDCs of each revision; `make
+  flat-timing` passes on the base (views at most 0.19 ps optimistic on any
+  port path, setup pessimism 9.0 to 10.2 ps; flat hold at FF +5.81 ps
+  inside the engines, +24.2 ps at the outputs and +44.1 ps at the inputs)
+  and on the drop (0.17 ps, 7.7 to 8.2 ps; +9.14, +20.0 and +45.3 ps).
+  The clean run's databases are to be compared with r40's before these
+  stand for a release.
+- **The rehearsal of a metal-only fix is not signed off on the
+  clock-gated base** (run r42, `runs/r42_metal_rehearsal_clock_gated.rst`).
+  Its patches apply to the new RTL with no fuzz, and the fix is wired from
+  the same egress spare cluster (9 nets, no cell added), but the router's
+  check patches four neighbouring nets (a 4 by 18 nm patch each), so
+  sign-off counts 13 nets rerouted against the goal of 12: `SIGNOFF FAIL
+  pukeko_agg_rehearsal: 28 passed; failed: goals, record`. Putting their
+  base wiring back (commit 74c9947, reverted in 6e99f2e) gave 9 nets and
+  passed every check but `routing`: the patches mend corner-spacing gaps
+  to the fix's new `rst` branch (four violations on M2 and M3), which the
+  held-wiring router does not see. The goal stays at 12.
 - Spare cells get their supply pins at insertion; `make power-table`;
   `make release-bars` under the routing lock; the floorplan check reads
   open items from `signoff/pending`.
@@ -75,9 +110,7 @@ off.** Release 1.1 (commit 6ab332d) stays the signed-off release. On main:
   0.13 ps optimistic against flat timing on every port path at SS, TT and
   FF (setup pessimism 9.4 to 11.3 ps), where release 1.1's views fail the
   same comparison by 49.9 ps; flat timing joins each output's wire to the
-  top's net, and `in0_ready`'s flat output hold at FF reads +4.87 ps. The
-  rehearsal, hand-off, flat timing and the release bars were not run on
-  the clock-gated RTL.
+  top's net, and `in0_ready`'s flat output hold at FF reads +4.87 ps.
 - Equivalence: sign-off's `rtl` check leaves 32 compare points of the base
   (bits 142 and 143 of the result FIFO's 15 store entries and output
   register) and 16 of the drop (bit 143) to 20,000 random cycles (runs
@@ -320,13 +353,25 @@ What is open:
   then allowed), `in0_ready`'s output hold of -0.9 ps at FF into a top
   flip-flop, the base's hold of +0.7 ps at FF, and spare gates joined to
   their supplies in the ECO stage. Main replaces the views (at most 0.13 ps
-  optimistic on r35's base, 5 ps allowed), adds output hold margin in the
+  optimistic on r35's base and 0.19 ps on r40's, 5 ps allowed; r43), adds output hold margin in the
   flow and the ECO, a 5 ps hold goal, and joins the spare gates at
   insertion; these stand for release 1.1 until release 1.2 is declared.
-- ECO rounds take 40 to 80 minutes each at 12 threads (runs r38 to r40),
+- ECO rounds take 31 to 81 minutes each at 12 threads (runs r38 to r41),
   since the router sweeps the whole die even for a hundred nets, and a
   DRT-1231 stop reroutes a wider neighbourhood. A clean run with three
-  rounds a revision holds the routing lock for about four hours.
+  rounds a revision holds the routing lock for about 7 hours (run r41),
+  and the ECO stage keeps one stamp for all its rounds, so a run stopped
+  in a revision's rounds repeats them all. The flow's report reads hold 1
+  to 4 ps below sign-off's, so `scripts/eco_converged.py` asks for a third
+  round that sign-off would not need (run r40: the base's second round
+  signed off at +5.8 ps of hold where the report read +3.6 ps); changing
+  that changes the recipe of the signed-off databases and was left.
+- The rehearsal of a metal-only fix on the clock-gated base misses its
+  goal (run r42: 13 nets rerouted, at most 12): the held-wiring router does
+  not see corner spacing to the wires it holds, and the router's check in
+  the full database mends each gap on the neighbour's side. Not tried:
+  routing the fix's branch of `rst` in the full database from no wire, or
+  holding the other nets as regular wiring while the fix is routed.
 - An ECO script edited while a round runs breaks that round's end (the
   interpreter reads the file as it goes: run r40's drop, second round,
   stopped after writing its database with "Ambiguous command name").
