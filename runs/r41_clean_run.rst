@@ -34,4 +34,40 @@ the same (run r40's own 5_1_grt.odb differed from this run's, with
 identical logs), so the comparison is on the DEF that the final report
 writes (``6_final.def``) and on the logs.
 
-RESULT41
+==========================  ==========  ===========================================
+stage                       time        against run r40
+==========================  ==========  ===========================================
+base synthesis              3:03        (netlist not compared; placement equal)
+base floorplan, place       15:13       ``3_place.odb`` byte-identical
+base clock tree             5:15        ``4_cts.odb`` byte-identical
+base global route           16:10       log identical but for times; ODB bytes
+                                        differ
+base detailed route         1:06:43     28.2 GB
+base final report           4:49        ``6_final.def`` identical (MD5)
+base ECO round 1            47:06       31.6 GB; ``6_report_round1.json``
+                                        identical (setup -21.2, hold +0.5 ps)
+base ECO round 2            35:34       31.3 GB; ``6_report_round2.json``
+                                        identical (setup +14.8, hold +3.6 ps)
+base ECO round 3            28:58       31.6 GB; ``6_report_round3.json``
+                                        identical (setup +16.8, hold +3.5 ps);
+                                        ``6_final.def`` and ``6_final.v``
+                                        identical to r40's final base
+base sign-off               19:41       same figures, see below
+drop synthesis to global    as above    ``3_place.odb``, ``4_cts.odb``
+route                                   byte-identical
+==========================  ==========  ===========================================
+
+The base's sign-off, with its own checks after it::
+
+  SIGNOFF PASS pukeko_agg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+  figures: ... synth_cells=64887 ... power_mw=79.126 period_ns=1.25 setup_slack_ns=0.016791
+           hold_slack_ns=0.005771 ... own_power_mw=14.251
+  scan shift: PASS, 8 chains, 8496 flip-flops
+  PASS spare cells: 756 present as placed
+  XCHECK PASS (six runs)
+
+``--record`` wrote the same figures, so ``runs/signoff.csv`` did not change.
+(``lock`` is not applicable in a clone outside the project's folder, as in
+runs r23 and r26.)
+
+PROGRESS41

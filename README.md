@@ -71,7 +71,15 @@ fix misses its goal on the clock-gated base (run r42). On main:
   again alone before its sign-off.
 - **Run r41, one clean `make signoff NUM_CORES=8 ROUTE_CORES=12
   SIGNOFF_ARGS=--record` of a38659e from a fresh clone, is in progress**
-  (`runs/r41_clean_run.rst`). CLEANRUN
+  (`runs/r41_clean_run.rst`). The base is done: its three ECO rounds
+  gave the same flow reports as run r40's, its final database the same
+  design (`6_final.def` and `6_final.v` identical to r40's), and its
+  sign-off printed `SIGNOFF PASS pukeko_agg: 28 passed; not applicable:
+  lock, frozen, antenna, levels, faults, record` with r40's figures
+  (`--record` left `runs/signoff.csv` unchanged); the own checks passed.
+  The drop was built to global route with the same placement and clock
+  tree as r40's (byte-identical), and its detailed route was running when
+  this was written.
   With three ECO rounds a revision, a clean run holds the routing lock
   for about 7 hours (two detailed routes of 51 to 67 minutes and six
   rounds of 31 to 81 minutes at 25 to 33 GB, which cannot run side by side
@@ -90,6 +98,11 @@ fix misses its goal on the clock-gated base (run r42). On main:
   and on the drop (0.17 ps, 7.7 to 8.2 ps; +9.14, +20.0 and +45.3 ps).
   The clean run's databases are to be compared with r40's before these
   stand for a release.
+- **What release 1.2 still needs:** run r41 to its end (the drop's
+  detailed route, ECO rounds and sign-off), its final databases compared
+  with run r40's so that run r43's bars, views and flat timing stand for
+  it (or are made again on it), the rehearsal signed off on the
+  clock-gated base, and CI on the release commit.
 - **The rehearsal of a metal-only fix is not signed off on the
   clock-gated base** (run r42, `runs/r42_metal_rehearsal_clock_gated.rst`).
   Its patches apply to the new RTL with no fuzz, and the fix is wired from
