@@ -55,6 +55,10 @@ base ECO round 3            28:58       31.6 GB; ``6_report_round3.json``
 base sign-off               19:41       same figures, see below
 drop synthesis to global    as above    ``3_place.odb``, ``4_cts.odb``
 route                                   byte-identical
+drop detailed route         51:49       28.7 GB, beside the base's sign-off
+drop final report           5:12        ``6_final.def`` and ``6_final.v``
+                                        identical to the input of r40's drop
+                                        rounds
 ==========================  ==========  ===========================================
 
 The base's sign-off, with its own checks after it::
@@ -70,4 +74,13 @@ The base's sign-off, with its own checks after it::
 (``lock`` is not applicable in a clone outside the project's folder, as in
 runs r23 and r26.)
 
-PROGRESS41
+Where it stands
+---------------
+
+At 5 h 25 min (04:12) the drop's first ECO round had started. The run is
+stopped there; the drop's ECO stage (three rounds, about 3 hours at 12
+threads with its extractions and reports) and sign-off are what is left.
+The same command on this clone's build goes on from the stage stamps: every
+stage up to the drop's final report, and the base's ECO and sign-off, are
+current, and the drop's ECO stage, which keeps one stamp for all its
+rounds, runs again from its first round.

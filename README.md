@@ -77,9 +77,9 @@ fix misses its goal on the clock-gated base (run r42). On main:
   sign-off printed `SIGNOFF PASS pukeko_agg: 28 passed; not applicable:
   lock, frozen, antenna, levels, faults, record` with r40's figures
   (`--record` left `runs/signoff.csv` unchanged); the own checks passed.
-  The drop was built to global route with the same placement and clock
-  tree as r40's (byte-identical), and its detailed route was running when
-  this was written.
+  The drop's stages to its final report built the same design as the
+  input of r40's drop rounds (`6_final.def` and `6_final.v` identical);
+  its first ECO round had started when this was written, at 5 h 25 min.
   With three ECO rounds a revision, a clean run holds the routing lock
   for about 7 hours (two detailed routes of 51 to 67 minutes and six
   rounds of 31 to 81 minutes at 25 to 33 GB, which cannot run side by side
