@@ -1,5 +1,5 @@
-r41: clean run of a38659e (in progress)
-=======================================
+r41: clean run of a38659e (not finished)
+========================================
 
 A fresh clone of a38659e (main after run r40's records) with an empty
 ``build/`` and nothing done by hand, on the 15-core, 48 GB machine::

@@ -372,13 +372,13 @@ commit.
      - 191.7 x 159.84 um, 54.5% final (drop)
    * - :doc:`r41 <r41_clean_run>`
      - a38659e clean clone
-     - clean ``make signoff`` of both revisions, in progress (see its record)
-     - see its record
-     - see its record
-     - see its record
+     - clean ``make signoff``: base SIGNOFF PASS (same design and figures as r40); drop to its final report, stopped in its first ECO round
+     - +16.8 ps base (SS)
+     - 0
+     - +5.8 ps base (FF)
      - 0 at global route
-     - not judged yet
-     - 191.7 x 159.84 um
+     - 0 judged (base)
+     - 191.7 x 159.84 um, 53.1% final (base)
    * - :doc:`r42 <r42_metal_rehearsal_clock_gated>`
      - a38659e, then 74c9947 (reverted in 6e99f2e)
      - rehearsal's metal-only fix on r40's base; SIGNOFF FAIL on goals (13 nets rerouted, goal 12), then on routing (4 corner-spacing violations with the neighbours' wiring put back)

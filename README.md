@@ -26,7 +26,8 @@ same file as run r22 (equal MD5).
 **Main is working toward release 1.2 (power recovery), not yet
 released.** Release 1.1 (commit 6ab332d) stays the signed-off release. Both
 revisions of main are signed off in run r40, but not yet in one clean
-`make signoff` (run r41 is in progress), and the rehearsal of a metal-only
+`make signoff` (run r41 signed off the base and stopped in the drop's
+ECO rounds), and the rehearsal of a metal-only
 fix misses its goal on the clock-gated base (run r42). On main:
 
 - Clock gates on the registers that hold still (35 in the base, 36 in the
@@ -70,7 +71,7 @@ fix misses its goal on the clock-gated base (run r42). On main:
   The base's third round was lost once to the memory killer and ran
   again alone before its sign-off.
 - **Run r41, one clean `make signoff NUM_CORES=8 ROUTE_CORES=12
-  SIGNOFF_ARGS=--record` of a38659e from a fresh clone, is in progress**
+  SIGNOFF_ARGS=--record` of a38659e from a fresh clone, is not finished**
   (`runs/r41_clean_run.rst`). The base is done: its three ECO rounds
   gave the same flow reports as run r40's, its final database the same
   design (`6_final.def` and `6_final.v` identical to r40's), and its
