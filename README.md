@@ -97,11 +97,10 @@ fix misses its goal on the clock-gated base (run r42). On main:
   port path, setup pessimism 9.0 to 10.2 ps; flat hold at FF +5.81 ps
   inside the engines, +24.2 ps at the outputs and +44.1 ps at the inputs)
   and on the drop (0.17 ps, 7.7 to 8.2 ps; +9.14, +20.0 and +45.3 ps).
-  The clean run's databases are to be compared with r40's before these
-  stand for a release.
-- **What release 1.2 still needs:** run r41 to its end (the drop's
-  detailed route, ECO rounds and sign-off), its final databases compared
-  with run r40's so that run r43's bars, views and flat timing stand for
+  The clean run's base is the same design as r40's (r41); its drop is
+  still to be compared before these stand for a release.
+- **What release 1.2 still needs:** run r41 to its end (the drop's ECO
+  rounds and sign-off), the drop's final database compared with run r40's so that run r43's bars, views and flat timing stand for
   it (or are made again on it), the rehearsal signed off on the
   clock-gated base, and CI on the release commit.
 - **The rehearsal of a metal-only fix is not signed off on the
