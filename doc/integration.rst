@@ -148,9 +148,11 @@ after which every register resets synchronously, so ``core_clk`` must run
 during reset. Its wire from the pin to the first synchronizer stage is
 bounded to one period (``set_max_delay`` of 1.25 ns), and it has no hold
 relation to the clock. ``in0_ready``, ``in1_ready`` and ``res_valid`` fall
-by the third rising edge after ``rst_n`` falls, and the ready outputs rise
-132 or 133 cycles after it rises, once the clear sweep of the 128 entries is
-done.
+at the third rising edge after ``rst_n`` falls (the fourth when ``rst_n``
+falls close to an edge), and a record or result transferred at that edge or
+an earlier one is dropped with the rest. The ready outputs rise at the 133rd
+rising edge after ``rst_n`` rises (the 134th when ``rst_n`` rises close to
+an edge), once the clear sweep of the 128 entries is done.
 
 Modes and scan
 --------------
@@ -166,14 +168,16 @@ shift      ``shift.sdc``   scan_clk, 100 MHz   ``scan_en`` = 1, ``rst_n`` = 1
 
 Capture runs on ``core_clk`` and is timed by ``func``. With ``scan_en``
 high, every flip-flop shifts along one of eight chains from ``scan_in[k]``
-to ``scan_out[k]``, and the lane clock gates pass the clock. Each chain has
-1,053 flip-flops in the base, and 1,104 or 1,105 in the drop (r23), and
-every stage inverts, because the scan flip-flop has only an inverted
-output. A pattern shifted in therefore appears at ``scan_out[k]`` one
-chain length of shift cycles later, complemented. The first stage of
-the reset synchronizer is the only flip-flop on no chain. ``scan_en`` must
-change only while the clock is stopped between modes, and it must be 0 in
-functional operation.
+to ``scan_out[k]``, and the lane clock gates pass the clock. The stitcher
+splits the scan flip-flops into eight chains of equal count: the base has
+8,496, so every chain has 1,062 (runs r40 and r41), and the drop has 8,910,
+so six chains have 1,114 and two have 1,113 (run r40). A pattern shifted in
+appears at ``scan_out[k]`` one chain length of shift cycles later, with the
+polarity that the interface specification gives (section "Scan"): as
+shifted in on every chain of the base, and complemented on the drop's two
+chains of 1,113. The first stage of the reset synchronizer is the only
+flip-flop on no chain. ``scan_en`` must change only while the clock is
+stopped between modes, and it must be 0 in functional operation.
 
 Host protocol
 -------------
@@ -214,14 +218,15 @@ in cells and without losing the hook; it changes the RTL after the
 re-close of release 1.2 began and was not taken.
 
 A flush result is transferred at most 16 rising edges after its record,
-with ``res_ready`` held high and no other records in the way. The base takes
-13 and the drop 14 (r23). The result FIFO has 16 entries, and the block holds one credit per
-entry: a flush, or a record for a group out of range, takes a credit when it
-issues and returns it when its result is transferred. With ``res_ready``
-high the loop from issue to the reuse of a returned credit is 13 cycles in
-the base, and the drop keeps it within 16, so flushes can be sent at one per
-cycle without a stall. If the host holds ``res_ready`` low, 16 results
-can be outstanding, after which the next result-producing record waits at
+with ``res_ready`` held high, no result waiting, and no other record
+accepted in the same cycle or still waiting to issue. The base takes 13 and
+the drop 14 (``bench_flush_latency_cycles``, run r40). The result FIFO has
+16 entries, and the block holds one credit per entry: a flush, or a record
+for a group out of range, takes a credit when it issues and returns it when
+its result is transferred. With ``res_ready`` high the loop from issue to
+the reuse of a returned credit is 13 cycles in the base, and the drop keeps
+it within 16, so flushes can be sent at one per cycle without a stall. If
+the host holds ``res_ready`` low, 16 results can be outstanding, after which the next result-producing record waits at
 the head of its stream and the records behind it wait too. Accumulates for
 other groups keep flowing on the other stream until an older
 result-producing record blocks them.
@@ -473,8 +478,8 @@ leaves them out.
 Metal-only fixes
 ----------------
 
-Both revisions carry spare cells in clusters over the whole core (777 in
-the base, 756 in the drop; ``doc/plan.rst``, "Spare cells"), so a fix
+Both revisions carry spare cells in clusters over the whole core (756 in
+each, run r40; ``doc/plan.rst``, "Spare cells"), so a fix
 found after tape-out can be wired in metal. The project rehearsed one on
 the base (run r33, ``runs/r33_metal_rehearsal_pass.rst``; not shipped): a
 new state bit with four gates of control logic in the egress unit, taken

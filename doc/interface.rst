@@ -42,7 +42,8 @@ Records
 ============  ========  ==================================================
 bits          field     meaning
 ============  ========  ==================================================
-127:0         value     Decimal128 in DPD (IEEE 754-2008 interchange format)
+127:0         value     Decimal128 in DPD (IEEE 754-2008 interchange
+                        format); ignored by flush and clear
 136:128       group     group index, 0 to 383
 138:137       opcode    0 accumulate, 1 flush, 2 clear, 3 configure
 143:139       (spare)   ignored
@@ -81,7 +82,8 @@ bits          field      meaning
 
 A flush returns the total of every accumulate to its group accepted after
 the last clear (or reset) and before the flush, rounded to 34 digits as the
-plan describes. A flush leaves the total in place.
+plan describes. A flush leaves the total in place. An error result carries
+no flag but error.
 
 Ordering
 --------
@@ -120,10 +122,12 @@ two flushes (or error records) in one cycle         the older issues first, and 
 the same group in consecutive issue cycles          the second waits one cycle (hot-group
                                                     interlock), giving one record every two cycles
 result FIFO full (``res_ready`` low)                flushes and error records wait at the stream
-                                                    heads, holding their credit order; accumulates,
-                                                    clears and configures for other groups keep
-                                                    flowing on the other stream until an older
-                                                    result-producing record blocks them
+                                                    heads, holding their credit order; accumulates
+                                                    and clears for other groups keep flowing on the
+                                                    other stream until an older result-producing
+                                                    record blocks them, and a configure waits while
+                                                    the other stream holds an older flush, with the
+                                                    records behind it
 reset in mid-traffic                                every record in flight and every result not yet
                                                     taken is dropped, and every total is cleared
 first access after reset                            ``in0_ready`` and ``in1_ready`` rise only after
@@ -138,26 +142,30 @@ and kept until one of them issues, so no stall, however long, can reverse it.
 Throughput and latency
 ----------------------
 
-Records for different lanes issue two per cycle. Records for one group issue
-at most one every two cycles. With groups spread uniformly, at least 1.5
-records per cycle are accepted. A flush result is transferred at most 16
-rising edges after its record's transfer, with ``res_ready`` held high and
-no other records in the way (13 in the base revision).
+Records for different lanes issue two per cycle (at most one flush or error
+record per cycle). Records for one group issue at most one every two cycles.
+With groups spread uniformly, at least 1.5 records per cycle are accepted
+with three lanes, and 1.0 with two. A flush result is transferred at most 16
+rising edges after its record's transfer, with ``res_ready`` held high, no
+result waiting, and no other record accepted in the same cycle or still
+waiting to issue (13 in the base revision).
 
 Reset
 -----
 
 ``rst_n`` may be asserted and released at any time, asynchronously to
 ``core_clk``. It is synchronized by two flip-flops, after which every
-register resets synchronously, so ``core_clk`` must run during reset.
-``in0_ready``, ``in1_ready`` and ``res_valid`` fall by the third rising edge
-after ``rst_n`` falls, and a record or result transferred at the edges
-before that is dropped with the rest. They stay low while reset is asserted
-and through the 128-cycle clear sweep after its release, so the ready
-outputs rise 132 or 133 cycles after ``rst_n`` rises. A reset drops every
-record in flight and every result not yet taken, clears every total and
-sets the rounding mode to ties to even. There is one clock domain, so there
-is no partial reset.
+register resets synchronously, so ``core_clk`` must run during reset. A low
+pulse on ``rst_n`` that spans no rising edge of ``core_clk`` may be ignored.
+``in0_ready``, ``in1_ready`` and ``res_valid`` fall at the third rising edge
+after ``rst_n`` falls (the fourth when ``rst_n`` falls close to an edge), and
+a record or result transferred at that edge or an earlier one is dropped
+with the rest. They stay low while reset is asserted and through the
+128-cycle clear sweep after its release, so the ready outputs rise at the
+133rd rising edge after ``rst_n`` rises (the 134th when ``rst_n`` rises
+close to an edge). A reset drops every record in flight and every result
+not yet taken, clears every total and sets the rounding mode to ties to
+even. There is one clock domain, so there is no partial reset.
 
 Scan
 ----
@@ -167,7 +175,8 @@ to 100 MHz by the chip's test clock controller) along one of eight chains,
 from ``scan_in[k]`` to ``scan_out[k]``. The chains invert at every scan
 flip-flop, whose only output is inverted, so a shifted pattern comes out
 complemented after an odd number of stages. Every clock gate passes the
-clock whenever ``scan_en`` is high.
+clock whenever ``scan_en`` is high. The chains are inserted during
+placement; in the RTL, ``scan_in`` is unused and ``scan_out`` is 0.
 
 
 Revision with quantize (final RTL drop)
@@ -266,8 +275,7 @@ one infinity                                  canonical quiet NaN         invali
 ============================================  ==========================  =================
 
 Overflow is never set with quantize on, because ``q`` is in range and the
-coefficient fits 34 digits. Error results are unchanged and never carry
-invalid.
+coefficient fits 34 digits. Error results are unchanged.
 
 Worked results (``q`` unbiased, ties to even unless stated):
 

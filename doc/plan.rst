@@ -133,12 +133,14 @@ After a single drop, the kept value is the floor of the true total, and
 unit below the floor after any accumulate in which both sides drop digits
 (the total already inexact or dropping digits in this add, and the operand
 dropping digits), because the two remainders can add to more than one unit
-and that carry is not kept. These losses add up, so an inexact result is
-within a few units in the last place of the accumulator rather than
-correctly rounded. With a total of 38 or more digits the error sits at least
-four digits below a 34-digit result. After cancellation it can reach the
-result's own digits: 1234567890123456789012345678901234 + 1E-10 -
-1234567890123456789012345678901234 flushes to +0E-4 with inexact set.
+and that carry is not kept. These losses add up: each accumulate that drops
+digits can lose up to one unit in the total's last place, so the error grows
+with the number of such records and can reach the result's own digits (1E33
+plus 10,000 times 9E-5 flushes to 1E33). An inexact total never moves left,
+so after a cancellation every later operand below its exponent is floored to
+it until a clear: 1234567890123456789012345678901234 + 1E-10 -
+1234567890123456789012345678901234 flushes to +0E-4 with inexact set, and
+1,000 more records of 1E-5 leave it there.
 
 Examples (exponents unbiased):
 
@@ -491,26 +493,26 @@ more condition, a compare that takes one more term, a select between two
 existing values, and now and then a state bit of its own. The mix follows
 from that. Each cluster holds these 21 cells, all LVT like the flip-flops:
 
-==============  ==========================  =====  ================================
-function        cell                        count  typical use
-==============  ==========================  =====  ================================
-inverter        ``INVx2_ASAP7_75t_L``       2      polarity, and the mux's select
-buffer          ``BUFx2_ASAP7_75t_L``       2      a long new net, a hold fix
-NAND, NOR       ``NAND2x1``, ``NOR2x1``     2, 2   enables and qualifiers
-3-input         ``NAND3x1``, ``NOR3x1``     1, 1   wider qualifiers
-AOI, OAI        ``AOI21x1``, ``OAI21x1``,   1 each set and clear terms of a flag
+==============  ==========================  ======  ================================
+function        cell                        count   typical use
+==============  ==========================  ======  ================================
+inverter        ``INVx2_ASAP7_75t_L``       2       polarity, and the mux's select
+buffer          ``BUFx2_ASAP7_75t_L``       2       a long new net, a hold fix
+NAND, NOR       ``NAND2x1``, ``NOR2x1``     2, 2    enables and qualifiers
+3-input         ``NAND3x1``, ``NOR3x1``     1, 1    wider qualifiers
+AOI, OAI        ``AOI21x1``, ``OAI21x1``,   1 each  set and clear terms of a flag
                 ``AOI22x1``, ``OAI22x1``
-XOR, XNOR       ``XOR2x1``, ``XNOR2x1``     1, 1   compares, parity, toggles
-mux             ``AO22x1``                  2      a 2-to-1 select, with an inverter
-flip-flop       ``SDFHx1_ASAP7_75t_L``      2      a new state bit
-tie             ``TIELOx1_ASAP7_75t_L``     1      holds the spares' inputs low
-==============  ==========================  =====  ================================
+XOR, XNOR       ``XOR2x1``, ``XNOR2x1``     1, 1    compares, parity, toggles
+mux             ``AO22x1``                  2       a 2-to-1 select, with an inverter
+flip-flop       ``SDFHx1_ASAP7_75t_L``      2       a new state bit
+tie             ``TIELOx1_ASAP7_75t_L``     1       holds the spares' inputs low
+==============  ==========================  ======  ================================
 
 The kit has no 2-to-1 mux cell, so a mux is an ``AO22x1`` with one
-inverter on the select. We place 37 clusters, 777 cells in all, which is
-1.1% of the 70,166 cells after synthesis. About 1% is the usual start,
-and 37 points is the grid that gives every unit some clusters inside its
-own area. A cluster takes about 6 x 2.2 um.
+inverter on the select. Each revision has 36 clusters, 756 cells in all
+(run r40), which is 1.2% of the base's 64,887 cells after synthesis. About
+1% is the usual start, and 36 points is the grid that gives every unit some
+clusters inside its own area. A cluster takes about 6 x 2.2 um.
 
 The clusters stand on a grid of 20 um pitch, every other line shifted by
 half a pitch, over the whole L-shaped core. A point is dropped if its
