@@ -9,7 +9,7 @@ RTL := $(shell python3 -c "import json;print(' '.join(json.load(open('design.jso
 MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/ICGx1_ASAP7_75t_R.sv
 BENCH := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-.PHONY: all test test-model test-bench test-directed test-directed-netlist sim cases early check-floorplan signoff xcheck clean
+.PHONY: all test test-model test-bench test-directed test-directed-netlist check-goal-base sim cases early check-floorplan signoff xcheck clean
 
 all: test
 
@@ -21,13 +21,17 @@ all: test
 # because CI reads none of them and they take minutes at each step.
 CI_FLOW := SKIP_REPORT_METRICS=1
 
-test:
+test: check-goal-base
 	$(MAKE) --no-print-directory -j2 -Otarget synth test-model test-bench test-directed $(CI_FLOW) NUM_CORES=1 THREADS=$$(($(THREADS) - 1))
 	$(MAKE) --no-print-directory place $(CI_FLOW)
 	$(MAKE) --no-print-directory -j2 -Otarget early check-floorplan $(CI_FLOW) NUM_CORES=$$(($(NUM_CORES) - 1))
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
+
+# the drop's size goal divides by the base's recorded synthesized cells
+check-goal-base:
+	python3 scripts/check_goal_base.py
 
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS)

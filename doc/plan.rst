@@ -788,15 +788,18 @@ mode.
 Size and frozen items
 ~~~~~~~~~~~~~~~~~~~~~
 
-The base synthesized to about 71,000 cells, and the drop was planned at
-about 8% more, near 77,000 cells, or about 56% of the L-shaped core in the
-frozen outline (191.7 x 159.84 um, the notch from x = 115.02 um and
-y = 88.02 um). It came out at 71,291 cells with the macros, 1.6% above the
-base's 70,178, and 51.8% of the L-shaped core after placement against the
-base's 51.1% (run r17). The wide shift replaced the base's 0-to-5-digit cut
+The drop was planned at about 8% more cells than the base, or about 56% of
+the L-shaped core in the frozen outline (191.7 x 159.84 um, the notch from
+x = 115.02 um and y = 88.02 um). The base synthesizes to 64,887 cells and
+the drop to 67,169, 3.5% more (64,899 and 67,181 with the 12 macros), and
+after placement the drop fills 51.0% of the L-shaped core against the
+base's 49.6% (run r44). The wide shift replaced the base's 0-to-5-digit cut
 and reuses its rounding and increment, so the added logic is the coarse
 shift stage, the fine shift and the target registers. Nothing is added to
-reach the planned size, and the size goals of the drop are ceilings.
+reach the planned size, and the size goals of the drop are ceilings: at
+most 10% more cells than the base's synthesized count as recorded in
+``runs/signoff.csv``, whose constant in the goal ``make test`` holds equal
+to that row (``scripts/check_goal_base.py``).
 
 The drop's sign-off configuration, ``signoff/pukeko_agg_quant.toml``, holds
 it to the same locked limits, names the patched design and keeps pins, pin

@@ -4,8 +4,10 @@
 QUANT_SRC := build/quant/src
 QUANT_PATCHES := $(sort $(wildcard eco/quant/*.patch))
 QUANT_INPUTS := $(shell find rtl model tests tb -type f -not -path '*/__pycache__/*') design.json $(QUANT_PATCHES)
-# The drop was planned at about 56% but synthesizes 1.6% above the base
-# (51.8% placed against 51.1%), so the base's band of the floorplan check holds
+# The drop was planned at about 56% but synthesizes 3.5% above the base
+# (67,169 cells against 64,887) and fills 51.0% of the L-shaped core after
+# placement against the base's 49.6% (run r44), so the base's band of the
+# floorplan check holds
 QUANT_UTILIZATION := 52
 
 # A patch must apply exactly (no fuzz) or the copy is left unfinished

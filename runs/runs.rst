@@ -397,3 +397,12 @@ commit.
      - none (no new layout)
      - 0 judged
      - 191.7 x 159.84 um
+   * - :doc:`r44 <r44_drop_size_goal>`
+     - f1752cf with the drop's size goal against main's base
+     - synthesis and placement of both revisions; the drop's size, bench and goals checks (``--only``): ``cells_over_base_pct`` 3.52% (at most 10)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 191.7 x 159.84 um, 49.6% base, 51.0% drop (placed)

@@ -24,7 +24,7 @@ pukeko_agg_quant,bench_hot_per_kcycle,500
 pukeko_agg_quant,bench_split_per_kcycle,2000
 pukeko_agg_quant,bench_uniform_per_kcycle,1653
 pukeko_agg_quant,cell_area_um2,9870.56
-pukeko_agg_quant,cells_over_base_pct,-4.2713
+pukeko_agg_quant,cells_over_base_pct,3.51688
 pukeko_agg_quant,core_area_um2,29886.7
 pukeko_agg_quant,die_area_um2,30641.3
 pukeko_agg_quant,excepted_endpoints,2

@@ -25,13 +25,16 @@ committed = "signoff/reference/pukeko_agg.lef"
 built = "$run/results/pukeko_agg.lef"
 
 # Drop targets
-# Planned at about 8% more cells than the base's 70,166 after synthesis and
-# about 56% of the L-shaped core. Both are held as ceilings only, since no
-# logic is added to reach a size. Sign-off's utilisation_pct is taken over
-# the rectangular core, of which the notch covers 75.6 x 70.74 um.
+# Planned at about 8% more cells than the base after synthesis and about 56%
+# of the L-shaped core. Both are held as ceilings only, since no logic is
+# added to reach a size. The base's cells are its recorded synth_cells in
+# runs/signoff.csv, 64,887 (run r40); scripts/check_goal_base.py, run by
+# make test, fails when the constant below differs from that row. Sign-off's
+# utilisation_pct is taken over the rectangular core, of which the notch
+# covers 75.6 x 70.74 um.
 [[goal]]
 figure = "cells_over_base_pct"
-value = "100 * (synth_cells / 70166 - 1)"
+value = "100 * (synth_cells / 64887 - 1)"
 max = 10
 
 [[goal]]

@@ -59,7 +59,28 @@ fix misses its goal on the clock-gated base (run r42). On main:
   setup +16.8 ps, hold +5.8 ps, 79.126 mW with 14.251 mW own (goal 16.1).
   Drop: `SIGNOFF PASS pukeko_agg_quant: 30 passed`, setup +15.5 ps, hold
   +8.8 ps, 79.487 mW with 14.621 mW own (goal 16.6). The own checks pass
-  on both; both rows of `runs/signoff.csv` are r40's.
+  on both; both rows of `runs/signoff.csv` are r40's but one (below).
+- **The drop's size goal measures it against main's base** (run r44,
+  `runs/r44_drop_size_goal.rst`). `cells_over_base_pct` divided the
+  drop's cells by release 1.1's base (70,166), so r40 recorded -4.27% for
+  a drop 3.5% larger than main's base, and the goal would have passed up
+  to 77,182 cells. It now divides by the base's recorded `synth_cells`
+  (64,887, run r40), and `scripts/check_goal_base.py` in `make test`
+  fails when the constant and that row differ (seen to fail on the old
+  constant). Sign-off's size, bench and goals checks on the drop's
+  synthesized netlist give 3.52% against the ceiling of 10%, and
+  `--record` renewed that one figure. It was a run of those three checks
+  alone, not a sign-off: the four goals on layout figures had none in it,
+  and stand at r40's. Placed again in r44: the base fills 49.6% of the
+  L-shaped core (the open item of r36), the drop 51.0%, with chains of
+  1,062 and of 1,113 to 1,114 flip-flops.
+- The specification (`doc/interface.rst`, `doc/plan.rst`,
+  `doc/integration.rst`) states the reset edges as counted (ready low at
+  the third edge after `rst_n` falls, high at the 133rd after it rises),
+  the accumulator's true error bound, that a configure waits behind an
+  older flush on the other stream, the latency condition, the throughput
+  with two lanes, main's scan chain lengths and polarity, and that the
+  RTL has no chains.
 - Run r40: the clean run of 88ddef5 (a fresh
   clone, `make signoff NUM_CORES=8 ROUTE_CORES=12 SIGNOFF_ARGS=--record`)
   built both revisions to the final report and the base's first ECO round
@@ -84,8 +105,8 @@ fix misses its goal on the clock-gated base (run r42). On main:
   With three ECO rounds a revision, a clean run holds the routing lock
   for about 7 hours (two detailed routes of 51 to 67 minutes and six
   rounds of 31 to 81 minutes at 25 to 33 GB, which cannot run side by side
-  in 48 GB), against 2 h 55 min for release 1.1 (r26). Its build folder is
-  kept; the same command on it goes on from the stage stamps.
+  in 48 GB), against 2 h 55 min for release 1.1 (r26). Its build folder
+  was not kept, so a clean run starts again from nothing.
 - **Release bars, hand-off and flat timing on run r40's databases** (run
   r43, `runs/r43_views_and_bars_r40.rst`). The base's release bar:
   `SIGNOFF PASS pukeko_agg: 30 passed; not applicable: frozen, antenna,
@@ -99,9 +120,10 @@ fix misses its goal on the clock-gated base (run r42). On main:
   and on the drop (0.17 ps, 7.7 to 8.2 ps; +9.14, +20.0 and +45.3 ps).
   The clean run's base is the same design as r40's (r41); its drop is
   still to be compared before these stand for a release.
-- **What release 1.2 still needs:** run r41 to its end (the drop's ECO
-  rounds and sign-off), the drop's final database compared with run r40's so that run r43's bars, views and flat timing stand for
-  it (or are made again on it), the rehearsal signed off on the
+- **What release 1.2 still needs:** one clean `make signoff` to its end
+  (run r41 stopped in the drop's ECO rounds), the drop's final database
+  compared with run r40's so that run r43's bars, views and flat timing
+  stand for it (or are made again on it), the rehearsal signed off on the
   clock-gated base, and CI on the release commit.
 - **The rehearsal of a metal-only fix is not signed off on the
   clock-gated base** (run r42, `runs/r42_metal_rehearsal_clock_gated.rst`).
@@ -444,7 +466,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model tests and `signoff run signoff/pukeko_agg.toml --only lock,design,bench,mutants,coverage` beside synthesis, floorplan and placement, then `signoff run --early` on the placed database beside `scripts/check_floorplan.tcl` (`.ci/run` pins 6 threads) |
+| `make test` | the CI test: `scripts/check_goal_base.py` (the drop's size goal divides by the base's recorded `synth_cells`), then model tests and `signoff run signoff/pukeko_agg.toml --only lock,design,bench,mutants,coverage` beside synthesis, floorplan and placement, then `signoff run --early` on the placed database beside `scripts/check_floorplan.tcl` (`.ci/run` pins 6 threads) |
 | `make sim TEST=workload` | a quick Verilator run of one testbench run |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | ORFS stages into `build/pukeko_agg/base/`, each redone only when what it reads changed |
