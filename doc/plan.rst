@@ -510,9 +510,9 @@ tie             ``TIELOx1_ASAP7_75t_L``     1       holds the spares' inputs low
 
 The kit has no 2-to-1 mux cell, so a mux is an ``AO22x1`` with one
 inverter on the select. Each revision has 36 clusters, 756 cells in all
-(run r40), which is 1.2% of the base's 64,887 cells after synthesis. About
-1% is the usual start, and 36 points is the grid that gives every unit some
-clusters inside its own area. A cluster takes about 6 x 2.2 um.
+(runs r40 and r44), which is 1.2% of the base's 64,887 cells after
+synthesis. About 1% is the usual start, and 36 points is the grid that
+gives every unit some clusters inside its own area. A cluster takes about 6 x 2.2 um.
 
 The clusters stand on a grid of 20 um pitch, every other line shifted by
 half a pitch, over the whole L-shaped core. A point is dropped if its

@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] outline.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-# A 20 um pitch gives 37 clusters of 21 cells, about 1.1% of the cells
+# A 20 um pitch gives 36 clusters of 21 cells (756 in each revision, run
+# r44), about 1.2% of the cells
 set pitch [ord::microns_to_dbu 20.0]
 set clearance [ord::microns_to_dbu 4.0]
 

@@ -73,7 +73,8 @@ each, side by side (5:30 of detailed placement for the drop)::
         PASS scan chains: 8 chains of 1113 to 1114 flip-flops, SE from scan_en
 
 Every other rule (notch, pins, macros, layers, pin order, outline, supply
-grid) passed on both. The base's placed utilization is the open item of
+grid) passed on both. Each revision's ``spare_cells.txt`` lists 756 spare
+cells in 36 clusters. The base's placed utilization is the open item of
 run r36 again, at the same 49.6%.
 
 .. image:: img/r44_drop_placed.png
