@@ -28,7 +28,10 @@ released.** Release 1.1 (commit 6ab332d) stays the signed-off release. Both
 revisions of main are signed off in run r40, but not yet in one clean
 `make signoff` (run r41 signed off the base and stopped in the drop's
 ECO rounds), and the rehearsal of a metal-only
-fix misses its goal on the clock-gated base (run r42). On main:
+fix misses its goal on the clock-gated base (run r42). Since a38659e, the
+commit of r40's flow, main's commits change documents, run records,
+comments, the drop's size goal (run r44) and `make test`, not the RTL, the
+constraints or a command of the flow. On main:
 
 - Clock gates on the registers that hold still (35 in the base, 36 in the
   drop; `doc/plan.rst`, "Clocks, reset and modes" and "Power"). The
