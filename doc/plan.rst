@@ -134,11 +134,12 @@ unit below the floor after any accumulate in which both sides drop digits
 (the total already inexact or dropping digits in this add, and the operand
 dropping digits), because the two remainders can add to more than one unit
 and that carry is not kept. These losses add up: each accumulate that drops
-digits can lose up to one unit in the total's last place, so the error grows
-with the number of such records and can reach the result's own digits (1E33
-plus 10,000 times 9E-5 flushes to 1E33). An inexact total never moves left,
-so after a cancellation every later operand below its exponent is floored to
-it until a clear: 1234567890123456789012345678901234 + 1E-10 -
+digits can lose up to one unit in the total's last place, and up to two when
+a 39-digit total moves right while the operand drops digits, so the error
+grows with the number of such records and can reach the result's own digits
+(1E33 plus 10,000 times 9E-5 flushes to 1E33). An inexact total never moves
+left, so after a cancellation every later operand below its exponent is
+floored to it until a clear: 1234567890123456789012345678901234 + 1E-10 -
 1234567890123456789012345678901234 flushes to +0E-4 with inexact set, and
 1,000 more records of 1E-5 leave it there.
 
