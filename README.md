@@ -165,9 +165,11 @@ constraints or a command of the flow. On main:
 (commit e55a1ba) stays buildable from its commit. Release 1.1 adds spare
 cells to both revisions, a rehearsed metal-only ECO, hand-off SDCs that
 stand alone, and flat timing of a two-engine test top (listed under
-"Release 1.1 against release 1.0" below). Commits after 6ab332d change the
-README and run records only. The figures of this section come from runs
-r26 and r31 to r33, at the commits they name.
+"Release 1.1 against release 1.0" below). Release 1.1 builds from its
+commit: main's commits after 6ab332d change the README and run records up
+to 91e102c, and from there the RTL, constraints and flow toward release
+1.2 (above). The figures of this section come from runs r26 and r31 to
+r33, at the commits they name.
 
 - **Both revisions with spare cells: SIGNOFF PASS in one clean `make
   signoff`** (run r26, `runs/r26_release_signoff.rst`). A fresh clone of
@@ -420,18 +422,27 @@ What is open:
   views are estimates (`doc/integration.rst`, "What was not checked").
 - Runs r14 to r19 name commits that never landed (`runs/runs.rst`).
 
-CI takes about 12 to 14 minutes, within its aim of about 20: 14:14 for
-`.ci/run` (6 threads, empty HOME) on a clean clone of 4f2caa6, with spare
-cells on; 11:58 on 8e81856 and 11:38 on 3143c77.
+CI takes about 25 to 30 minutes, over its earlier aim of about 20 and
+well within the 180-minute limit: 26:31 for `.ci/run` (6 threads, empty
+HOME) on a clean clone of 7bad952, 24:19 on c1fc221, and 1,761 s for
+the CI of c1fc221's landing. In the 26:31, the function checks and
+synthesis take about 9 minutes side by side, the base's floorplan and
+placement about 17 (global placement 466 s and the spare cells with scan
+stitching 146 s of it), and the two checks of the placed database about
+2. Earlier commits took 11:38 to 14:14 (3143c77, 8e81856, 4f2caa6);
+what made later commits slower was not traced.
 
 The design is flat with one sign-off level; `make flat-timing` times a
 test top of two engines for integration, not for sign-off.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1d5adc0 (`rtl/` unchanged since; `design.json`
-changed only in its list of bench cases). From here the outline, the pin order, the macro placement and the
-power grid stay as they are, for this revision and for the drop. The
+The RTL was frozen at commit 1d5adc0 for release 1.1 (`design.json`
+changed since only in its list of bench cases). Main has changed `rtl/`
+once since, in 91e102c, for release 1.2's power goal: clock gates on the
+registers that hold still (`doc/plan.rst`, "Power"). From the freeze the
+outline, the pin order, the macro placement and the power grid stay as
+they are, for this revision and for the drop. The
 references in `signoff/reference/` hold them (pin order, abstract LEF,
 supply wires and vias, macro places), made by `scripts/write_references.tcl`
 and `scripts/write_abstract_lef.tcl` from the signed-off base:
@@ -469,7 +480,7 @@ Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: `scripts/check_goal_base.py` (the drop's size goal divides by the base's recorded `synth_cells`), then model tests and `signoff run signoff/pukeko_agg.toml --only lock,design,bench,mutants,coverage` beside synthesis, floorplan and placement, then `signoff run --early` on the placed database beside `scripts/check_floorplan.tcl` (`.ci/run` pins 6 threads) |
+| `make test` | the CI test: `scripts/check_goal_base.py` (the drop's size goal divides by the base's recorded `synth_cells`), then model tests and `signoff run signoff/pukeko_agg.toml --only lock,design,bench,mutants,coverage` and the directed test beside synthesis, then floorplan and placement, then `signoff run --early` on the placed database beside `scripts/check_floorplan.tcl` (`.ci/run` pins 6 threads) |
 | `make sim TEST=workload` | a quick Verilator run of one testbench run |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | ORFS stages into `build/pukeko_agg/base/`, each redone only when what it reads changed |
